@@ -19,8 +19,17 @@ flow = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config
 	WORK_HOME=$(CURDIR)/build/$(1) $(ORFS_TOOLS) \
 	-o $(CURDIR)/$(call results,$(1))/1_2_yosys.v -o $(CURDIR)/$(call results,$(1))/1_2_yosys.sdc
 
+# Content stamps: the hash file is rewritten only when the content of its
+# inputs changes, so a fresh checkout or a copied build folder redoes nothing
+.PHONY: FORCE
+FORCE:
+content_stamp = mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new && { cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); }
+
 # A new netlist restarts the flow
-build/%/flow.stamp: build/synth/%/netlist.stamp
+build/hash/netlist-%.sha: build/synth/%/netlist.stamp FORCE
+	@$(call content_stamp,$@,build/synth/$*/$*.v constraints/$*.sdc)
+
+build/%/flow.stamp: build/hash/netlist-%.sha
 	rm -rf build/$*/results build/$*/logs build/$*/reports build/$*/objects
 	mkdir -p $(call results,$*)
 	cp build/synth/$*/$*.v $(call results,$*)/1_2_yosys.v

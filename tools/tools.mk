@@ -32,7 +32,11 @@ level_top = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[
 
 # Synthesis of a level: netlist, reports and the stages that guide equivalence.
 # SYNTH_PARAMETERS (NAME=VALUE ...) is for trials only.
-build/synth/%/netlist.stamp: $(DESIGNS)/%.json constraints/%.sdc tools/synth.tcl $$(call level_files,$$*)
+# Synthesis reruns when the content of its sources changes, not their dates
+build/hash/synth-%.sha: FORCE
+	@$(call content_stamp,$@,$(DESIGNS)/$*.json constraints/$*.sdc tools/synth.tcl $(call level_files,$*))
+
+build/synth/%/netlist.stamp: build/hash/synth-%.sha
 	rm -rf build/synth/$*
 	mkdir -p build/synth/$*
 	SYNTH_TOP=$(call level_top,$*) SYNTH_NAME=$* SYNTH_OUT=build/synth/$* \

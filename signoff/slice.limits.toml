@@ -6,8 +6,9 @@ kit = "asap7"
 cells = 18000
 
 [limits]
-# The slice's 3% static drop is shared out: 2% at the top, 1% in each partition
-ir_drop_pct = 2.0
+# The slice's 3% static drop is shared out: 2.4% at the top, 0.6% in each partition
+# (re-shared from the partitions' own drops, 0.43% engine and 0.24% fading)
+ir_drop_pct = 2.4
 
 # M8 and M9 carry power only
 [routing]
@@ -53,3 +54,9 @@ max = 24
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline from the partitions' outlines and channels of at most 12 um,
+# fixed at RTL freeze (241.596 x 296.73 um), with 0.5% for snapping
+[[goal]]
+figure = "die_area_um2"
+max = 72050

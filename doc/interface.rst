@@ -137,25 +137,33 @@ Fields not listed are ignored on write. Rates, amplitudes and coefficients
 are signed two's complement. "Tap write" timing means the write takes
 effect at the second frame boundary after it (frame m+2 for a write that
 arrives in frame m). A second write to the same register before then
-replaces the first. "Segment" timing means it takes effect at the next
+replaces the first. The four registers of a tap commit together: a write
+to any of them moves the commit of the tap's other pending registers to
+its own boundary. "Segment" timing means it takes effect at the next
 segment boundary.
 
 Tap engine (target 0 to 3), for slot s = 0 to 3 of engine e (tap 4e+s):
 
-===============  ============  =====================================  ======  ========
-address          name          fields                                 reset   timing
-===============  ============  =====================================  ======  ========
-0x000 - 0x0FF    ``COEF``      2p: bits 31:0 of phase p's word;       none    at once
-                               2p+1: bits 63:32, and writes the word
-0x100 + 4s       ``CTRL``      0: enable; 1: output select            0       tap write
-0x101 + 4s       ``DELAY``     17:7: integer delay D; 6:0: phase p    0       tap write
-0x102 + 4s       ``RATE``      23:0: drift per frame, 2^-23 sample    0       tap write
-===============  ============  =====================================  ======  ========
+===============  ==============  =====================================  ======  ========
+address          name            fields                                 reset   timing
+===============  ==============  =====================================  ======  ========
+0x000 - 0x0FF    ``COEF``        2p: bits 31:0 of phase p's word;       none    at once
+                                 2p+1: bits 63:32, and writes the word
+0x100 + 4s       ``CTRL``        0: enable; 1: output select            0       tap write
+0x101 + 4s       ``DELAY``       17:7: integer delay D; 6:0: phase p    0       tap write
+0x102 + 4s       ``RATE``        23:0: bits 32:9 of the rate, so one    0       tap write
+                                 step is 2^-23 sample per frame
+0x103 + 4s       ``RATE_FINE``   8:0: bits 8:0 of the rate              0       tap write
+===============  ==============  =====================================  ======  ========
 
 Writing ``DELAY`` clears the tap's sub-phase fraction, and a value beyond
 the largest delay (2039 samples at L = 7) is taken as that delay. At L = 8
 the eighth coefficient of phase p is written at address 0x200 + p (bits
-8:0), under the same rule as ``COEF``. Address 0x103 + 4s is unused.
+8:0), under the same rule as ``COEF``.
+
+The rate is the signed 33-bit number {``RATE``, ``RATE_FINE``} in units of
+2^-32 sample per frame. Written alone, with ``RATE_FINE`` zero, ``RATE``
+gives a drift of its value times 2^-23 sample per frame.
 
 Fading partition (target 4), for filter f = 0 to 3 and tap t = 0 to 15:
 
@@ -197,6 +205,11 @@ address  name                fields                                      reset  
 0x000    ``INPUT_SELECT``    bit e: engine e records input 1, else 0     0      tap write
 =======  ==================  ==========================================  =====  =========
 
+When bit e changes at frame a, engine e's history restarts with the sample
+of frame a, as after its first tap is enabled (specification, Window fill).
+Taps whose window reaches back before frame a contribute zero, so the old
+input is never replayed.
+
 Requests that meet
 ------------------
 
@@ -207,7 +220,15 @@ coefficient RAM write while any tap of that engine is      the write to the RAM 
 enabled, as written or in effect                           low half is always stored. "In effect" is the
                                                            enable of the frame in which the write arrives,
                                                            "as written" the latest ``CTRL`` write, so a write
-                                                           between a disable and its commit is dropped
+                                                           between a disable and its commit is dropped. Each
+                                                           word is stored or dropped whole, by the frame of
+                                                           its high half, and never half applied
+coefficient load after disabling an engine's taps          software must let two sample beats pass on input 0
+                                                           after its last ``CTRL`` write that disables a tap
+                                                           of the engine, before the first ``COEF`` beat. From
+                                                           then on no tap of the engine reads the RAM, so a
+                                                           write never meets a read. With input 0 stopped no
+                                                           disable commits and every high half is dropped
 sine table or state RAM write while ``CTRL.run`` is 1,     the write is dropped
 as written or in effect
 tap write and a frame boundary                             they never share a cycle at the port; the write
@@ -215,6 +236,15 @@ tap write and a frame boundary                             they never share a cy
 fading write and a segment boundary                        a write before the boundary's sample beat takes
                                                            effect at that boundary
 two writes to one register before the first takes effect   the second replaces the first
+writes to two registers of one tap, in different frames    both take effect at the second boundary after the
+                                                           later write
+``DELAY`` taking effect at the frame where the drift       the written delay and phase hold for that frame;
+would wrap the phase                                       that frame's drift is dropped
+``INPUT_SELECT`` bit changing while the engine's taps run  the history restarts at the frame of the change;
+                                                           windows reaching before it contribute zero
+input 0 stopped with writes waiting for a boundary         they wait: the second frame boundary after each
+                                                           write still commits it, however long input 0
+                                                           stops; the partition clocks stop meanwhile
 history bank read and write of one word                    never happens: the newest samples are served from a
                                                            bypass register (checked by an assertion)
 tap enable taking effect                                   the tap's gain restarts at its target, step zero

@@ -66,14 +66,23 @@ zero is c samples.
 Tap position
 ^^^^^^^^^^^^
 
-Each tap holds a 34-bit unsigned position ``pos`` made of the integer delay
-D (11 bits, bits 33:23), the phase p (7 bits, bits 22:16) and a sub-phase
-fraction (16 bits, bits 15:0). The unit of ``pos`` is 2^-23 sample. The
-drift rate ``rate`` is a signed 24-bit number in the same unit.
+Each tap holds a 43-bit unsigned position ``pos`` made of the integer delay
+D (11 bits, bits 42:32), the phase p (7 bits, bits 31:25) and a sub-phase
+fraction (25 bits, bits 24:0). The unit of ``pos`` is 2^-32 sample. The
+drift rate ``rate`` is a signed 33-bit number in the same unit, written as
+``RATE`` (its upper 24 bits) and ``RATE_FINE`` (its lower 9 bits).
+
+A drift of v m/s changes the delay by v/c seconds per second, which is also
+samples per sample, and the position moves by that many samples each frame.
+The rate's step is therefore 2^-32 = 2.33e-10 sample per sample, a path
+whose length changes by 0.070 m/s, and 1 m/s is a rate of 14 (3.26e-9
+against 3.34e-9, within one step). The rate reaches -1 to 1 - 2^-32 sample
+per sample, the same range as the 24-bit ``RATE`` alone, which keeps its
+old meaning when ``RATE_FINE`` is zero.
 
 The position is saturated to the range 0 .. PMAX with
 
-    PMAX = (2048 - L - 2) * 2^23
+    PMAX = (2048 - L - 2) * 2^32
 
 which for L = 7 is a delay of 2039 samples. The whole position saturates,
 so at a limit the phase stops instead of wrapping.
@@ -84,7 +93,9 @@ While a tap is enabled its position advances once per frame::
 
 While it is disabled its position holds. A write to the ``DELAY`` register
 that takes effect at frame j sets ``pos[j]`` to the written D and p with a
-zero sub-phase, clamped to PMAX.
+zero sub-phase, clamped to PMAX. The drift that frame j would have added is
+dropped, so a rewrite that meets a phase wrap gives the written position
+and never mixes the old window with the new phase.
 
 Coefficients
 ^^^^^^^^^^^^
@@ -111,8 +122,10 @@ An engine is active while at least one of its taps is enabled. When it
 becomes active at frame a, after a frame in which none was enabled, its
 history restarts. At frame n it holds ``fill = min(n - a + 1, 2048)``
 samples, and a tap whose window reaches past them, ``D + L > fill``,
-contributes zero for that frame. A change of the engine's input select does
-not restart the history.
+contributes zero for that frame. A change of the engine's input select
+restarts the history in the same way: if the select bit changes at frame a,
+the sample of frame a is the first sample of the new input, so no tap ever
+replays samples of the old input.
 
 Gain
 ^^^^
@@ -264,10 +277,14 @@ Configuration packets use the spare cycles of input 0, marked by ``tuser``.
 Their format, the register map and the rules for writes that meet a running
 unit are in the interface specification. The timing rules are:
 
-* A write to a tap register (``CTRL``, ``DELAY``, ``RATE``) or to
-  ``INPUT_SELECT`` that arrives in frame m takes effect at frame m+2, the
-  second frame boundary after it. A second write to the same register before
-  that replaces the first, which never takes effect.
+* A write to a tap register (``CTRL``, ``DELAY``, ``RATE``, ``RATE_FINE``)
+  or to ``INPUT_SELECT`` that arrives in frame m takes effect at frame m+2,
+  the second frame boundary after it. A second write to the same register
+  before that replaces the first, which never takes effect.
+* The four registers of one tap commit together. A write to any of them
+  moves the commit of every pending register of that tap to the second
+  boundary after that write, so a packet that sets a tap's delay and rate
+  takes effect at one boundary even when its beats straddle a sample beat.
 * A write to a fading register takes effect at the next segment boundary.
 * Memory writes (coefficient RAM, sine table, state RAM) take effect at once.
   They are accepted only while the unit that reads the memory is stopped,
@@ -386,21 +403,32 @@ An engine's gate is open:
 * while the engine's registered reset is asserted, and for the reset
   pipeline's depth after it, so the engine takes its synchronous reset on a
   running clock;
-* while any of its taps is enabled, in the top's copy of the written enables
-  or in the copy in effect;
-* from any configuration write to the engine until the frame boundary that
-  commits it, so no write to a stopped engine is lost and a write to an idle
-  engine commits even with input 0 idle;
-* while the fading partition runs, as written or in effect, so that every
-  gain point reaches every engine, and each segment boundary moves it into
-  the target;
-* for 16 cycles after the frame boundary that commits the last of these to
-  end, so the result valid returns to zero before the clock stops.
+* while any of its taps is enabled in the top's copy of the written
+  enables, and while one is enabled in the copy in effect as frames flow;
+* in the cycle of any configuration write to the engine;
+* from that write until the frame boundary that commits it, while frames
+  flow;
+* while the fading partition runs as written, and while it runs in effect
+  as frames flow, so that every gain point reaches every engine and each
+  segment boundary moves it into the target;
+* for 16 cycles after the last of these ends, so the result valid returns
+  to zero before the clock stops.
+
+Frames flow in the cycle in which a frame starts at the top and for 16
+cycles after it (8 for the fading gate, whose last gain point then still
+finds the engines' clocks running). A term that waits for a boundary
+therefore stops holding a gate once input 0 stops, so a slice that the
+chassis parks by stopping input 0 and then disabling its taps and halting
+the fading partition stops every partition clock although nothing commits.
+The next sample beat opens the gates in time for the partitions to see that
+frame, and the pending writes commit at the boundary that the rules above
+give. The gates are not seen at any port.
 
 The fading gate is open while its reset is asserted and after it as above,
-while it runs (as written or in effect), from a write to it until the
-segment boundary that commits it, and for 16 cycles after the boundary that
-commits a halt. A sine table or state RAM write opens it for the write.
+in the cycle of a write to it, while it runs as written, while it runs in
+effect or a register write waits for its segment boundary as frames flow,
+and for 16 cycles after the last of these ends. A sine table or state RAM
+write opens it for the write.
 
 The crossbar masks each result bus with its own delayed copy of the
 engine's gate enable, so a stopped engine adds nothing.
@@ -476,7 +504,9 @@ Via stacks drop from M8 through M7 and M6 to each partition's M5 straps and
 to the M5 straps of the top's own rows. Partitions have M1 and M2 rails,
 M5 straps that are also their supply pins, and a macro grid over the SRAMs'
 M4 pins. The slice's static drop limit of 3% per rail, with 1.5 mW for each
-SRAM, is shared out as 2% for the top and 1% for each partition.
+SRAM, is shared out as 2.4% for the top and 0.6% for each partition, in
+proportion to the drops the partitions' own grids showed (0.43% engine,
+0.24% fading).
 
 Test
 ----

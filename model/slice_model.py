@@ -20,6 +20,13 @@ MASK32 = 0xFFFFFFFF
 TARGET_FADING = 4
 TARGET_TOP = 5
 
+# Position and rate in units of 2^-32 sample: D in bits 42:32, p in 31:25
+POSITION_SHIFT = 32
+PHASE_SHIFT = 25
+RATE_BITS = 33
+FINE_BITS = 9
+TAP_REGISTERS = ("CTRL", "DELAY", "RATE", "RATE_FINE")
+
 
 class ModelError(Exception):
     """The stimulus asks for something whose outcome the model cannot give."""
@@ -74,6 +81,8 @@ class Tap:
         self.enable = 0
         self.select = 0
         self.rate = 0
+        self.rate_coarse = 0
+        self.rate_fine = 0
         self.position = 0
         self.gain = [0, 0]
         self.step = [0, 0]
@@ -81,10 +90,11 @@ class Tap:
         self.next = None
         self.was_enabled = 0
         self.pending = {}
+        self.commit = None
 
     def written_enable(self):
         if "CTRL" in self.pending:
-            return self.pending["CTRL"][0] & 1
+            return self.pending["CTRL"] & 1
         return self.enable
 
 
@@ -128,7 +138,7 @@ class SliceModel:
         if not 4 <= taps <= 8:
             raise ValueError("interpolator length must be 4 to 8")
         self.length = taps
-        self.position_max = (HISTORY - taps - 2) << 23
+        self.position_max = (HISTORY - taps - 2) << POSITION_SHIFT
         self.detail = detail
 
         # memories survive reset, None marks a word never written
@@ -250,17 +260,20 @@ class SliceModel:
         if address >= 0x100 + 4 * SLOTS:
             return "dropped, no such register"
         slot, register = divmod(address - 0x100, 4)
-        if register == 3:
-            return "dropped, no such register"
-        name = ("CTRL", "DELAY", "RATE")[register]
+        name = TAP_REGISTERS[register]
 
-        # Tap writes take effect at the second frame boundary after them
+        # Every pending register of a tap commits at the second frame
+        # boundary after the tap's latest write.
+        tap = engine.taps[slot]
         commit = self.frame_count + 1
-        pending = engine.taps[slot].pending
         outcome = "tap %d %s, frame %d" % (4 * number + slot, name, commit)
-        if name in pending:
-            outcome += ", replaces the write for frame %d" % pending[name][1]
-        pending[name] = (data, commit)
+        if name in tap.pending:
+            outcome += ", replaces the write for frame %d" % tap.commit
+        moved = sorted(set(tap.pending) - {name})
+        if moved and tap.commit != commit:
+            outcome += ", moves %s from frame %d" % (" ".join(moved), tap.commit)
+        tap.pending[name] = data
+        tap.commit = commit
         return outcome
 
     def _fading_write(self, address, data):
@@ -317,20 +330,29 @@ class SliceModel:
 
         # commits
         for index, tap in enumerate(self.taps):
-            for name, (data, commit) in list(tap.pending.items()):
-                if commit != number:
+            if tap.commit != number:
+                continue
+            for name in TAP_REGISTERS:
+                if name not in tap.pending:
                     continue
-                del tap.pending[name]
+                data = tap.pending.pop(name)
                 self.commits.append((edge, "tap %d %s 0x%08x" % (index, name, data)))
                 if name == "CTRL":
                     tap.enable = data & 1
                     tap.select = (data >> 1) & 1
                 elif name == "DELAY":
-                    tap.position = min(((data >> 7) & 0x7FF) << 23 | (data & 0x7F) << 16,
+                    # The drift of this boundary is discarded
+                    tap.position = min(((data >> 7) & 0x7FF) << POSITION_SHIFT | (data & 0x7F) << PHASE_SHIFT,
                                        self.position_max)
+                elif name == "RATE":
+                    tap.rate_coarse = data & 0xFFFFFF
                 else:
-                    tap.rate = signed(data, 24)
+                    tap.rate_fine = data & ((1 << FINE_BITS) - 1)
+            tap.rate = signed(tap.rate_coarse << FINE_BITS | tap.rate_fine, RATE_BITS)
+            tap.commit = None
+        restarted = 0
         if self.input_select_pending and self.input_select_pending[1] == number:
+            restarted = self.input_select ^ self.input_select_pending[0]
             self.input_select = self.input_select_pending[0]
             self.input_select_pending = None
             self.commits.append((edge, "INPUT_SELECT 0x%x" % self.input_select))
@@ -366,7 +388,8 @@ class SliceModel:
         fills = []
         for number_engine, engine in enumerate(self.engines):
             active = any(tap.enable for tap in engine.taps)
-            if active and not engine.was_active:
+            # A changed input select starts a new history, as a first enable does
+            if active and (not engine.was_active or (restarted >> number_engine) & 1):
                 engine.start = number
             engine.was_active = active
             fills += [min(number - engine.start + 1, HISTORY) if active else 0] * SLOTS
@@ -382,7 +405,8 @@ class SliceModel:
         outputs = [tuple(saturate((value + 2) >> 2, 16) for value in pair) for pair in sums]
 
         if self.detail:
-            records = [TapRecord(tap.enable, tap.select, tap.position >> 23, (tap.position >> 16) & 0x7F,
+            records = [TapRecord(tap.enable, tap.select, tap.position >> POSITION_SHIFT,
+                                 (tap.position >> PHASE_SHIFT) & 0x7F,
                                  fill, (tap.gain[0] >> 6, tap.gain[1] >> 6), result)
                        for tap, fill, result in zip(self.taps, fills, results)]
         else:
@@ -397,8 +421,8 @@ class SliceModel:
             tap.was_enabled = tap.enable
 
     def _tap(self, engine, tap, number):
-        delay = tap.position >> 23
-        phase = (tap.position >> 16) & 0x7F
+        delay = tap.position >> POSITION_SHIFT
+        phase = (tap.position >> PHASE_SHIFT) & 0x7F
         fill = min(number - engine.start + 1, HISTORY)
         if delay + self.length > fill:
             return (0, 0)

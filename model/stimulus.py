@@ -191,8 +191,16 @@ class Stimulus:
         return self.write(tap // 4, 0x101 + 4 * (tap % 4), (delay & 0x7FF) << 7 | (phase & 0x7F))
 
     def tap_rate(self, tap, rate):
-        """Drift per frame in units of 2^-23 sample, signed 24 bits."""
+        """RATE alone: drift per frame in units of 2^-23 sample, signed 24 bits."""
         return self.write(tap // 4, 0x102 + 4 * (tap % 4), rate & 0xFFFFFF)
+
+    def tap_rate_fine(self, tap, fine):
+        """RATE_FINE: the low 9 bits of the drift, in units of 2^-32 sample."""
+        return self.write(tap // 4, 0x103 + 4 * (tap % 4), fine & 0x1FF)
+
+    def tap_drift(self, tap, rate):
+        """The whole 33-bit drift in units of 2^-32 sample, as RATE and RATE_FINE in one packet."""
+        return self.write(tap // 4, 0x102 + 4 * (tap % 4), [(rate >> 9) & 0xFFFFFF, rate & 0x1FF])
 
     def coefficient_table(self, engine, table=None):
         """Load all 128 phases into an engine; default the designed sets."""

@@ -116,6 +116,140 @@ class TapPosition(unittest.TestCase):
         self.assertEqual(positions[:4], [(300, 126), (300, 127), (301, 0), (301, 1)])
 
 
+class Drift(unittest.TestCase):
+    def test_rate_joins_rate_and_rate_fine(self):
+        # {RATE, RATE_FINE} = {1, 3} is 515 units of 2^-32 sample per frame
+        stimulus = Stimulus().reset().coefficient_table(1)
+        stimulus.tap_rate(6, 1).tap_rate_fine(6, 3).tap_control(6, 1).flush()
+        stimulus.samples([(0, 0)] * 12)
+        model = run(stimulus.finish())
+        enabled = [frame.number for frame in model.frames if frame.taps[6].enable]
+        self.assertEqual(model.taps[6].rate, 515)
+        self.assertEqual(model.taps[6].position, 515 * len(enabled))
+
+    def test_rate_fine_is_the_unsigned_low_part(self):
+        # RATE = -1 and RATE_FINE = 511 make a rate of -1, which borrows
+        # from the phase at the first step
+        stimulus = Stimulus().reset().coefficient_table(0)
+        stimulus.tap_delay(2, 40, 9).tap_drift(2, -1).tap_control(2, 1).flush()
+        stimulus.samples([(0, 0)] * 6)
+        model = run(stimulus.finish())
+        self.assertEqual(model.taps[2].rate, -1)
+        positions = [(frame.taps[2].delay, frame.taps[2].phase) for frame in model.frames if frame.taps[2].enable]
+        self.assertEqual(positions[:3], [(40, 9), (40, 8), (40, 8)])
+        self.assertEqual(model.taps[2].position, (40 << 32 | 9 << 25) - len(positions))
+
+    def test_rate_alone_keeps_its_old_unit(self):
+        stimulus = Stimulus().reset()
+        stimulus.tap_rate(0, -(1 << 23)).tap_rate(1, (1 << 23) - 1).flush()
+        model = run(stimulus.samples([(0, 0)] * 3).finish())
+        self.assertEqual(model.taps[0].rate, -(1 << 32))
+        self.assertEqual(model.taps[1].rate, (1 << 32) - 512)
+
+    def test_position_has_43_bits_and_saturates_whole(self):
+        stimulus = Stimulus().reset().coefficient_table(0)
+        stimulus.tap_delay(3, 2038, 127).tap_drift(3, (1 << 32) - 1).tap_control(3, 1).flush()
+        stimulus.samples([(0, 0)] * 6)
+        model = run(stimulus.finish())
+        limit = (2048 - 7 - 2) << 32
+        self.assertEqual(model.position_max, limit)
+        self.assertEqual(model.taps[3].position, limit)
+        positions = [(frame.taps[3].delay, frame.taps[3].phase) for frame in model.frames if frame.taps[3].enable]
+        self.assertEqual(positions[:3], [(2038, 127), (2039, 0), (2039, 0)])
+
+    def test_delay_commit_discards_the_drift_of_its_boundary(self):
+        # Tap 1 drifts one phase per frame. The rewrite lands on the frame
+        # whose drift would wrap the phase, and the drift goes on from it.
+        stimulus = Stimulus().reset().coefficient_table(0)
+        stimulus.tap_delay(1, 10, 125).tap_drift(1, 1 << 25).tap_control(1, 1).flush()
+        stimulus.samples([(0, 0)] * 2)
+        stimulus.tap_delay(1, 500, 3)
+        stimulus.samples([(0, 0)] * 5)
+        model = run(stimulus.finish())
+        positions = [(frame.taps[1].delay, frame.taps[1].phase) for frame in model.frames if frame.taps[1].enable]
+        self.assertEqual(positions[:6], [(10, 125), (10, 126), (10, 127), (500, 3), (500, 4), (500, 5)])
+
+
+class TapCommit(unittest.TestCase):
+    def test_one_commit_for_the_registers_of_a_tap(self):
+        # CTRL written in frame 3 would land in frame 5, but the DELAY write
+        # in frame 4 moves both to frame 6. Tap 9's own write is not moved.
+        stimulus = Stimulus().reset().coefficient_table(1).coefficient_table(2).flush()
+        stimulus.samples([(0, 0)] * 3)
+        stimulus.tap_control(5, 1).tap_control(9, 1)
+        stimulus.samples([(0, 0)], spacing=6)
+        stimulus.tap_delay(5, 7, 1)
+        stimulus.samples([(0, 0)] * 5)
+        frames = frames_of(run(stimulus.finish()))
+        states = [(frames[n].taps[5].enable, frames[n].taps[5].delay) for n in range(4, 8)]
+        self.assertEqual(states, [(0, 0), (0, 0), (1, 7), (1, 7)])
+        self.assertEqual([frames[n].taps[9].enable for n in range(4, 7)], [0, 1, 1])
+
+    def test_packet_across_a_sample_beat_commits_at_one_boundary(self):
+        # Five beats cannot fit the three spare cycles of one frame
+        stimulus = Stimulus().reset().samples([(0, 0)] * 2)
+        stimulus.packet(0, 0x104, [1, 20 << 7 | 5, 2, 7])
+        stimulus.samples([(0, 0)] * 6)
+        model = run(stimulus.finish())
+        frames = frames_of(model)
+        engine_writes = [write for write in model.writes if write.target == 0]
+        self.assertLess(max(write.edge for write in engine_writes[:2]), model.frames[3].edge)
+        self.assertGreater(engine_writes[-1].edge, model.frames[3].edge)
+        first = min(frame.number for frame in model.frames if frame.taps[1].enable)
+        self.assertEqual(first, 5)
+        self.assertEqual((frames[5].taps[1].delay, frames[5].taps[1].phase), (20, 5))
+        self.assertEqual(model.taps[1].rate, 2 << 9 | 7)
+
+    def test_second_write_replaces_and_both_move(self):
+        stimulus = Stimulus().reset().samples([(0, 0)] * 2)
+        stimulus.tap_delay(0, 30).tap_rate(0, 4)
+        stimulus.samples([(0, 0)])
+        stimulus.tap_delay(0, 31)
+        stimulus.samples([(0, 0)] * 5)
+        model = run(stimulus.finish())
+        commits = [(edge, text) for edge, text in model.commits if text.startswith("tap 0 ")]
+        self.assertEqual([text for edge, text in commits], ["tap 0 DELAY 0x00000f80", "tap 0 RATE 0x00000004"])
+        self.assertEqual(commits[0][0], model.frames[5].edge)
+
+    def test_input_select_keeps_its_own_timing(self):
+        stimulus = Stimulus().reset().samples([(0, 0)] * 2)
+        stimulus.input_select(0b0001).tap_control(0, 1)
+        stimulus.samples([(0, 0)])
+        stimulus.tap_delay(0, 3)
+        stimulus.samples([(0, 0)] * 5)
+        model = run(stimulus.finish())
+        commits = {text: edge for edge, text in model.commits}
+        self.assertEqual(commits["INPUT_SELECT 0x1"], model.frames[4].edge)
+        self.assertEqual(commits["tap 0 CTRL 0x00000001"], model.frames[5].edge)
+
+
+class InputSelect(unittest.TestCase):
+    def test_changed_select_restarts_the_fill(self):
+        stimulus = unit_gain_setup(Stimulus().reset(), taps=[0, 1]).coefficient_table(0)
+        stimulus.tap_delay(0, 0, 0).tap_control(0, 1).tap_delay(1, 20, 0).tap_control(1, 1).flush()
+        stimulus.samples([(100, 0)] * 140, [(0, 300)] * 140)
+        stimulus.input_select(0b0001)
+        stimulus.samples([(100, 0)] * 40, [(0, 300)] * 40)
+        frames = frames_of(run(stimulus.finish()))
+        switch = min(number for number, frame in frames.items() if number > 140 and frame.taps[0].fill == 1)
+        self.assertEqual(switch, 142)
+        self.assertEqual([frames[switch + n].taps[0].fill for n in range(3)], [1, 2, 3])
+        # Tap 0 gives zero until its window of 7 holds new samples only
+        self.assertEqual([frames[n].taps[0].result for n in (switch + 5, switch - 1)], [(0, 0), (400, 0)])
+        self.assertEqual(frames[switch + 6].taps[0].result, (0, 1200))
+        self.assertEqual(frames[switch + 25].taps[1].result, (0, 0))
+        self.assertEqual(frames[switch + 26].taps[1].result, (0, 1200))
+
+    def test_same_select_restarts_nothing(self):
+        stimulus = Stimulus().reset().coefficient_table(2)
+        stimulus.input_select(0b0100).tap_control(8, 1).flush()
+        stimulus.samples([(0, 0)] * 20)
+        stimulus.input_select(0b0100).samples([(0, 0)] * 10)
+        model = run(stimulus.finish())
+        fills = [frame.taps[8].fill for frame in model.frames if frame.taps[8].enable]
+        self.assertEqual(fills, list(range(1, len(fills) + 1)))
+
+
 class Datapath(unittest.TestCase):
     def test_unit_tap_passes_impulse_after_c_frames(self):
         stimulus = unit_gain_setup(Stimulus().reset(), taps=[0]).coefficient_table(0)
@@ -264,6 +398,32 @@ class Memories(unittest.TestCase):
         # low half latched while the tap was enabled.
         self.assertIsNone(words[8])
         self.assertEqual(words[9], 0xAA_7777_8888)
+
+    def test_coefficient_load_after_the_disable_wait(self):
+        # Engine 1's last disable is written in frame 20 and lands in frame
+        # 22. High halves from frame 22 on are stored; one in frame 21 is
+        # dropped whole and its word keeps the old 64 bits.
+        stimulus = Stimulus().reset().coefficient_word(1, 0, 0x1_0000_0002).coefficient_word(1, 1, 0x3_0000_0004)
+        stimulus.tap_control(4, 1).flush().samples([(0, 0)] * 20)
+        stimulus.tap_control(4, 0).samples([(0, 0)])
+        stimulus.write(1, 0, [0x5, 0x6]).samples([(0, 0)])
+        stimulus.write(1, 2, [0x7, 0x8]).samples([(0, 0)] * 2)
+        model = run(stimulus.finish())
+        outcomes = [write.outcome for write in model.writes if write.target == 1 and write.address in (1, 3)]
+        self.assertEqual(outcomes[-2:], ["COEF word 0 dropped, a tap is enabled", "COEF word 1 written"])
+        self.assertEqual(model.coefficients[1][:2], [0x1_0000_0002, 0x8_0000_0007])
+
+    def test_later_tap_write_holds_back_the_disable(self):
+        # A DELAY write after the disable moves the disable's commit, so a
+        # coefficient word in between is still dropped
+        stimulus = Stimulus().reset().coefficient_word(3, 4, 0x11)
+        stimulus.tap_control(13, 1).flush().samples([(0, 0)] * 4)
+        stimulus.tap_control(13, 0).samples([(0, 0)])
+        stimulus.tap_delay(13, 2).samples([(0, 0)])
+        stimulus.coefficient_word(3, 4, 0x22).samples([(0, 0)])
+        stimulus.coefficient_word(3, 5, 0x33).samples([(0, 0)])
+        model = run(stimulus.finish())
+        self.assertEqual(model.coefficients[3][4:6], [0x11, 0x33])
 
     def test_fading_memories_locked_while_running(self):
         stimulus = Stimulus().reset().state_words().sine_table([0] * 256)

@@ -239,6 +239,7 @@ module fading_generator (
         .read_data    (sine_read_data)
     );
 
+`ifndef SYNTHESIS
     // Checks begin once the reset has had time to act, since the first
     // cycles from a random start state mean nothing
     integer settled = 0;
@@ -254,6 +255,7 @@ module fading_generator (
             assert (stage == 14'd0)
                 else $error("memory write from the configuration bus during a slot");
     end
+`endif
 
     // Coefficient operand, shared by both parts
     reg  [15:0] coefficient;

@@ -33,6 +33,7 @@ module fading_sequencer (
 
     assign stage = stage_q;
 
+`ifndef SYNTHESIS
     // Checks begin once the reset has had time to act, since the first
     // cycles from a random start state mean nothing
     integer settled = 0;
@@ -47,5 +48,6 @@ module fading_sequencer (
             assert (stage_q == 14'd0)
                 else $error("segment boundary while slot %0d of tap %0d is running", stage_q, tap);
     end
+`endif
 
 endmodule

@@ -56,6 +56,7 @@ module gain_link (
             segment_age <= age_now;
     end
 
+`ifndef SYNTHESIS
     // Checks begin once the reset has had time to act, since the first
     // cycles from a random start state mean nothing
     integer settled = 0;
@@ -69,5 +70,6 @@ module gain_link (
             assert (age_now <= 8'd242)
                 else $error("gain point reaches its engine %0d cycles after the segment boundary", age_now);
     end
+`endif
 
 endmodule

@@ -40,6 +40,7 @@ module history_bank (
         .wmask_in  (write_mask)
     );
 
+`ifndef SYNTHESIS
     // Checks begin once the reset has had time to act, since the first
     // cycles from a random start state mean nothing
     integer settled = 0;
@@ -56,5 +57,6 @@ module history_bank (
             assert (read_address != write_address)
                 else $error("history bank read and write of word %0d in one cycle", read_address);
     end
+`endif
 
 endmodule

@@ -78,6 +78,7 @@ module tap_coefficients #(
             coefficients <= read_word;
     end
 
+`ifndef SYNTHESIS
     // Checks begin once the reset has had time to act, since the first
     // cycles from a random start state mean nothing
     integer settled = 0;
@@ -92,5 +93,6 @@ module tap_coefficients #(
             assert (!read_enable)
                 else $error("coefficient RAM read and write in one cycle");
     end
+`endif
 
 endmodule

@@ -392,6 +392,7 @@ module tap_engine #(
     // Scan chains are stitched in the layout
     assign scan_out = 8'd0;
 
+`ifndef SYNTHESIS
     // Checks begin once the reset has had time to act, since the first
     // cycles from a random start state mean nothing
     integer settled = 0;
@@ -411,5 +412,6 @@ module tap_engine #(
             assert (!second_cycle && !third_cycle && !fourth_cycle)
                 else $error("frames less than four cycles apart");
     end
+`endif
 
 endmodule

@@ -61,7 +61,9 @@
       "+test=errors",
       "+test=saturation",
       "+test=idle",
-      "+test=gated_gain"
+      "+test=gated_gain",
+      "+test=reload",
+      "+test=parking"
     ]
   },
   "spec": "doc/plan.rst",

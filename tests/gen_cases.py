@@ -242,8 +242,11 @@ def reset():
     # After the reset only tap 0 and the last tap of each engine are
     # enabled. The header below would enable tap 1 if the packet cut by the
     # reset went on. The last taps start before any new gain point, so a
-    # point kept from before the reset would show.
-    stim.write(0, 0x101, [0])
+    # point kept from before the reset would show. Tap 0 drifts from its
+    # reset delay of zero, so the delay written before the reset must not
+    # land, nor a commit of the reset value after the tap has moved.
+    stim.write(0, 0x103, [0x0F1])
+    stim.tap_rate(0, 90000)
 
     # Filter 1 and the filter select of tap 5 are left at their reset value
     # of zero, so taps 0, 9 and 13 show only their LOS, and tap 5 takes
@@ -308,7 +311,25 @@ def idle_engine():
     return stim
 
 
-def drift():
+def frames_since_reset(stim):
+    """Frames the slice has started since the last reset of the stimulus."""
+    count = 0
+    last = None
+    for index, line in enumerate(stim.lines):
+        if not (line >> 71) & 1:
+            count = 0
+            last = None
+        elif (line >> 67) & 1 and not (line >> 66) & 1 and (last is None or index - last >= 4):
+            count += 1
+            last = index
+    return count
+
+
+# RATE_FINE of taps 8, 12, 13 and 15 in the drift run
+FINE_RATES = {8: 0x1FF, 12: 0x0A7, 13: 0x155, 15: 0x001}
+
+
+def drift(fine=True):
     stim = Stimulus(TAPS).reset()
     for engine in range(4):
         stim.coefficient_table(engine)
@@ -335,11 +356,13 @@ def drift():
         if delay is not None:
             stim.tap_delay(tap, delay, phase)
         stim.tap_rate(tap, rate)
+        if fine and tap in FINE_RATES:
+            stim.tap_rate_fine(tap, FINE_RATES[tap])
         stim.tap_control(tap, 1, tap % 2)
     stim.flush()
 
-    x0 = add(tone(2140, 0.24, 9000), noise(2140, 1500, 51))
-    x1 = add(tone(2140, -0.17, 9000), noise(2140, 1500, 52))
+    x0 = add(tone(2300, 0.24, 9000), noise(2300, 1500, 51))
+    x1 = add(tone(2300, -0.17, 9000), noise(2300, 1500, 52))
     stim.samples(x0[:300], x1[:300])
 
     # Delay rewrite with its data beat in the last spare cycle of a frame
@@ -348,13 +371,7 @@ def drift():
     stim.tap_delay(0, 250, 127)
     stim.samples(x0[500:700], x1[500:700])
 
-    # Every engine swaps its input and keeps its history. Later a select is
-    # replaced late in the next frame, so it never takes effect.
-    stim.input_select(0b0101)
-    stim.samples(x0[700:900], x1[700:900])
-    frame(stim, x0[900], x1[900], packet_beats(TOP, 0x000, [0b1111]) + [None])
-    frame(stim, x0[901], x1[901], [None] + packet_beats(TOP, 0x000, [0b1010]))
-    stim.samples(x0[902:1000], x1[902:1000])
+    stim.samples(x0[700:1000], x1[700:1000])
     stim.tap_rate(4, 200000)
     stim.samples(x0[1000:1100], x1[1000:1100])
 
@@ -397,6 +414,37 @@ def drift():
     for tap, delay, phase in ((0, 2047, 127), (1, 2040, 0), (2, 2045, 9), (3, 2044, 64)):
         stim.tap_delay(tap, delay, phase)
     stim.samples(x0[2120:2140], x1[2120:2140])
+
+    # One packet writes CTRL, DELAY, RATE and RATE_FINE of tap 4 across a
+    # sample beat, and all four commit at one boundary. The new select
+    # would show a frame early if CTRL committed alone.
+    beats = packet_beats(1, 0x100, [1 | 2, 700 << 7 | 33, 150000, 0x0C3])
+    frame(stim, x0[2140], x1[2140], [None] + beats[:2])
+    frame(stim, x0[2141], x1[2141], beats[2:])
+    stim.samples(x0[2142:2150], x1[2142:2150])
+
+    # Tap 12 steps one phase per frame from phase 120, and a DELAY rewrite
+    # lands on the frame whose drift would wrap the phase into D = 101
+    start = frames_since_reset(stim)
+    beats = packet_beats(3, 0x101, [100 << 7 | 120, 1 << 16, 0])
+    frames_with(stim, x0[2150:2152], x1[2150:2152], beats)
+    stim.samples(x0[2152:2159], x1[2152:2159])
+    frame(stim, x0[2159], x1[2159], packet_beats(3, 0x101, [300 << 7 | 5]) + [None])
+    stim.samples(x0[2160:2170], x1[2160:2170])
+    rewrite = (start + 3, start + 11)
+
+    # Engines 0, 2 and 3 change input, and their histories start again.
+    # Engine 1 is written its own select, which restarts nothing. Then a
+    # select that would restart engine 3 is replaced late in the next frame
+    # by the one in effect, and later engines 0, 2 and 3 change back.
+    stim.input_select(0b0111)
+    stim.samples(x0[2170:2210], x1[2170:2210])
+    frame(stim, x0[2210], x1[2210], packet_beats(TOP, 0x000, [0b1111]) + [None])
+    frame(stim, x0[2211], x1[2211], [None] + packet_beats(TOP, 0x000, [0b0111]))
+    stim.samples(x0[2212:2240], x1[2212:2240])
+    stim.input_select(0b1010)
+    stim.samples(x0[2240:2290], x1[2240:2290])
+    stim.marks["rewrite"] = rewrite
     return stim
 
 
@@ -511,7 +559,7 @@ def errors():
 
     # Bad targets and unused addresses, each aliasing a live register
     dropped = (packet_beats(7, 0x100, [3]) + packet_beats(12, 0x100, [0])
-               + packet_beats(0, 0x110, [0]) + packet_beats(0, 0x103, [3])
+               + packet_beats(0, 0x110, [0]) + packet_beats(0, 0x1FF, [3])
                + packet_beats(0, 0x200, [0]) + packet_beats(FADING, 0x105, [0x7FFF])
                + packet_beats(FADING, 0x181, [0x7FFF]) + packet_beats(TOP, 0x001, [0xF])
                + packet_beats(TOP, 0x3FF, [0xF]) + packet_beats(6, 0x000, [0xF])
@@ -698,6 +746,117 @@ def gated_gain():
     return stim
 
 
+def table_beats(engine, table):
+    """Configuration beats that load a whole coefficient table, as two packets."""
+    halves = []
+    for row in table:
+        word = coefficients.pack(row)
+        halves += [word & 0xFFFFFFFF, word >> 32]
+    return (packet_beats(engine, 0x000, halves[:MAX_COUNT])
+            + packet_beats(engine, MAX_COUNT, halves[MAX_COUNT:]))
+
+
+MAX_COUNT = stimulus.MAX_COUNT
+OLD_TABLE = coefficients.design(TAPS)
+NEW_TABLE = [OLD_TABLE[(phase + 64) % 128] for phase in range(128)]
+
+
+def reload():
+    stim = Stimulus(TAPS).reset()
+    for engine in (2, 3):
+        stim.coefficient_table(engine, OLD_TABLE)
+    fading_unit(stim, range(8, 16))
+    stim.fading_run(1)
+    stim.input_select(0b0100)
+
+    # Taps 8 and 12 step one phase per frame, 9 and 13 stay at phases 0 and 1
+    for tap, phase, rate in ((8, 0, 1 << 16), (9, 0, 0), (12, 0, 1 << 16), (13, 1, 0)):
+        stim.tap_delay(tap, 3 + tap % 4, phase).tap_rate(tap, rate).tap_control(tap, 1, tap % 2)
+    stim.flush()
+    x0 = spread(520, 101, 6000)
+    x1 = spread(520, 102, 6000)
+    stim.samples(x0[:150], x1[:150])
+    assert frames_since_reset(stim) == 150
+
+    # Engine 2: the last disable arrives in frame 151 and lands in frame
+    # 153, whose first spare cycle starts the new table, so every word is
+    # stored.
+    disables = packet_beats(2, 0x100, [0]) + packet_beats(2, 0x104, [2])
+    frames_with(stim, x0[150:152], x1[150:152], disables)
+    frame(stim, x0[152], x1[152])
+    frames_with(stim, x0[153:239], x1[153:239], table_beats(2, NEW_TABLE))
+
+    # Engine 3: the last disable arrives in frame 240, and the table starts
+    # in frame 241, one frame early. That frame is seven cycles long, so
+    # the high halves of words 0 and 1 come before the disable lands and are
+    # dropped, while word 2 has its low half before it and its high half
+    # after it, and is stored whole.
+    disables = packet_beats(3, 0x100, [0]) + packet_beats(3, 0x104, [2])
+    frames_with(stim, x0[239:241], x1[239:241], disables)
+    beats = table_beats(3, NEW_TABLE)
+    stim.line(in0_valid=1, in0_data=pack_sample(x0[241]), in1_valid=1, in1_data=pack_sample(x1[241]))
+    for beat in beats[:6]:
+        configuration(stim, beat)
+    frames_with(stim, x0[242:326], x1[242:326], beats[6:])
+    assert frames_since_reset(stim) == 326
+
+    # Taps 14 and 15 read words 2 and 0 of engine 3
+    for tap in (8, 9, 12, 13):
+        stim.tap_control(tap, 1, tap % 2)
+    stim.tap_delay(14, 2, 2).tap_control(14, 1, 0)
+    stim.tap_delay(15, 4, 0).tap_control(15, 1, 1)
+    stim.samples(x0[326:500], x1[326:500])
+    return stim
+
+
+def parking():
+    generator = random.Random(111)
+    stim = Stimulus(TAPS).reset()
+    for engine in range(4):
+        stim.coefficient_table(engine)
+    stim.sine_table()
+    stim.state_words()
+    for number, values in enumerate(DOPPLER):
+        stim.doppler_filter(number, *values)
+    for tap in range(16):
+        stim.tap_fading(tap, filter=tap % 4, scatter=generator.randint(9000, 16000), los_amp=5000,
+                        los_step=97 * tap)
+        stim.tap_delay(tap, generator.randint(0, 60), generator.randint(0, 127))
+        stim.tap_rate(tap, generator.choice([-1, 1]) * generator.randint(2000, 30000))
+        stim.tap_control(tap, 1, tap % 2)
+    stim.fading_run(1)
+    stim.input_select(0b0110)
+    stim.flush()
+    x0 = spread(420, 121, 6000)
+    x1 = spread(420, 122, 6000)
+    stim.samples(x0[:192], x1[:192])
+
+    # Input 0 stops, then the chassis parks the slice: every tap off and
+    # fading halted. A coefficient word written meanwhile is dropped, since
+    # no disable can land without sample beats.
+    stim.idle(40, configuration=False)
+    for tap in range(16):
+        stim.tap_control(tap, 0, tap % 2)
+    stim.fading_run(0)
+    stim.coefficient_word(0, 5, designed_word(70))
+    stim.flush()
+    stim.idle(400, configuration=False)
+
+    # Input resumes on the segment boundary of frame 192, where the halt
+    # lands, and the disables land in frame 193. Two beats later a word is
+    # stored. Taps 0 and 1 then read words 5 and 6 of engine 0.
+    stim.samples(x0[192:194], x1[192:194])
+    stim.coefficient_word(0, 6, designed_word(90))
+    stim.samples(x0[194:200], x1[194:200])
+    stim.tap_delay(0, 3, 5).tap_rate(0, 0).tap_control(0, 1, 0)
+    stim.tap_delay(1, 6, 6).tap_rate(1, 0).tap_control(1, 1, 1)
+    for tap in (6, 11, 12):
+        stim.tap_control(tap, 1, tap % 2)
+    stim.fading_run(1)
+    stim.samples(x0[200:400], x1[200:400])
+    return stim
+
+
 RUNS = {
     "workload": workload,
     "latency": latency,
@@ -709,7 +868,34 @@ RUNS = {
     "saturation": saturation,
     "idle": idle,
     "gated_gain": gated_gain,
+    "reload": reload,
+    "parking": parking,
 }
+
+
+def check_runs(name, model):
+    """Conditions that the runs were built for, which a change of stimulus could lose."""
+    if name == "reload":
+        packed = [coefficients.pack(row) for row in NEW_TABLE]
+        old = [coefficients.pack(row) for row in OLD_TABLE]
+        assert model.coefficients[2] == packed
+        assert model.coefficients[3][:3] == old[:2] + packed[2:3] and model.coefficients[3][3:] == packed[3:]
+        dropped = [write for write in model.writes if "dropped" in write.outcome]
+        assert [write.outcome for write in dropped] == ["COEF word 0 dropped, a tap is enabled",
+                                                        "COEF word 1 dropped, a tap is enabled"]
+    if name == "parking":
+        assert model.coefficients[0][5] == designed_word(5) and model.coefficients[0][6] == designed_word(90)
+    if name == "drift":
+        frames = {frame.number: frame for frame in model.frames if frame.taps is not None}
+        first, landing = RUN_MARKS["drift"]["rewrite"]
+        assert [frames[first + k].taps[12].phase for k in range(8)] == list(range(120, 128))
+        assert (frames[landing].taps[12].delay, frames[landing].taps[12].phase) == (300, 5)
+        assert (frames[landing + 1].taps[12].delay, frames[landing + 1].taps[12].phase) == (300, 6)
+        coarse = stimulus.run(drift(fine=False), detail=False)
+        assert [beat.out0 for beat in coarse.beats] != [beat.out0 for beat in model.beats]
+
+
+RUN_MARKS = {}
 
 
 def impulse_beats(lines):
@@ -726,15 +912,17 @@ def main():
 
     for name in options.runs or RUNS:
         stim = RUNS[name]()
+        RUN_MARKS[name] = dict(stim.marks)
         impulses = impulse_beats(stim.lines)
         assert len(impulses) <= 1, "%s: the impulse word appears more than once" % name
         model = stimulus.write_case(stim, name, options.directory, "python3 tests/gen_cases.py")
         frames = len(model.frames)
         print("%-13s %6d edges %5d frames %5d beats %4d writes" % (name, len(stim.lines), frames,
                                                                  len(model.beats), len(model.writes)))
+        detailed = stimulus.run(stim, detail=True)
+        check_runs(name, detailed)
         if options.trace:
             os.makedirs(options.trace, exist_ok=True)
-            detailed = stimulus.run(stim, detail=True)
             with open(os.path.join(options.trace, name + ".trace"), "w") as stream:
                 slice_model._trace(detailed, stream)
     return 0

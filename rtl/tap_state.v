@@ -1,8 +1,8 @@
-// Registers of one tap. A host write waits in a pending copy and takes effect
-// at the second frame boundary after it, and a later write to the same
-// register starts that wait again. The launch outputs give the state of the
-// next frame, whose window is read before its boundary arrives, and the
-// current outputs give the state of the frame in progress.
+// Registers of one tap. A host write lands in a written copy, and every
+// register of the tap written since the last commit takes effect together at
+// the second frame boundary after the tap's latest write. The launch outputs
+// give the state of the next frame, whose window is read before its boundary
+// arrives, and the current outputs give the state of the frame in progress.
 module tap_state #(
     parameter INTERP_TAPS = 7
 ) (
@@ -31,72 +31,67 @@ module tap_state #(
 
     reg        pending_enable;
     reg        pending_select;
-    reg [1:0]  control_wait;
     reg [17:0] pending_delay;
-    reg [1:0]  delay_wait;
+    reg        delay_written;
     reg [23:0] pending_rate;
-    reg [1:0]  rate_wait;
+    reg [1:0]  commit_wait;
 
     reg [23:0] current_rate;
     reg [33:0] position;
     reg [33:0] next_position;
 
-    // Pending control
-    always @(posedge clk) begin
-        if (!reset_n) begin
-            pending_enable <= 1'b0;
-            pending_select <= 1'b0;
-            control_wait <= 2'd0;
-        end else if (write_control) begin
-            pending_enable <= write_data[0];
-            pending_select <= write_data[1];
-            control_wait <= 2'd2;
-        end else if (frame_start && control_wait != 2'd0) begin
-            control_wait <= control_wait - 2'd1;
-        end
-    end
+    wire tap_write = write_control || write_delay || write_rate;
 
-    // Pending delay, clamped to the largest delay as written
+    // Written copies. Registers that were not written since the last commit
+    // already hold the values in effect, so a commit can load them all.
     wire [17:0] written_delay = write_data[17:0];
     wire        delay_beyond = written_delay > MAX_DELAY_PHASE;
 
     always @(posedge clk) begin
         if (!reset_n) begin
+            pending_enable <= 1'b0;
+            pending_select <= 1'b0;
             pending_delay <= 18'd0;
-            delay_wait <= 2'd0;
-        end else if (write_delay) begin
-            pending_delay <= delay_beyond ? MAX_DELAY_PHASE : written_delay;
-            delay_wait <= 2'd2;
-        end else if (frame_start && delay_wait != 2'd0) begin
-            delay_wait <= delay_wait - 2'd1;
+            pending_rate <= 24'd0;
+        end else begin
+            if (write_control) begin
+                pending_enable <= write_data[0];
+                pending_select <= write_data[1];
+            end
+            if (write_delay)
+                pending_delay <= delay_beyond ? MAX_DELAY_PHASE : written_delay;
+            if (write_rate)
+                pending_rate <= write_data[23:0];
         end
     end
 
-    // Pending rate
+    // A write in this cycle restarts the wait of a commit that was due at the
+    // next boundary, so that commit must drop out of the launch state now.
+    wire commit = commit_wait == 2'd1 && !tap_write;
+
+    // Commit wait, shared by the tap's registers
     always @(posedge clk) begin
         if (!reset_n) begin
-            pending_rate <= 24'd0;
-            rate_wait <= 2'd0;
-        end else if (write_rate) begin
-            pending_rate <= write_data[23:0];
-            rate_wait <= 2'd2;
-        end else if (frame_start && rate_wait != 2'd0) begin
-            rate_wait <= rate_wait - 2'd1;
+            commit_wait <= 2'd0;
+            delay_written <= 1'b0;
+        end else begin
+            if (tap_write)
+                commit_wait <= 2'd2;
+            else if (frame_start && commit_wait != 2'd0)
+                commit_wait <= commit_wait - 2'd1;
+
+            if (write_delay)
+                delay_written <= 1'b1;
+            else if (frame_start && commit)
+                delay_written <= 1'b0;
         end
     end
 
-    // A write in this cycle replaces a pending value that was due at the
-    // next boundary, so that value must drop out of the launch state now.
-    wire commit_control = control_wait == 2'd1 && !write_control;
-    wire commit_delay = delay_wait == 2'd1 && !write_delay;
-    wire commit_rate = rate_wait == 2'd1 && !write_rate;
-
     // Next frame
-    wire [33:0] launch_position = commit_delay ? {pending_delay, 16'd0} : next_position;
-    wire [23:0] launch_rate = commit_rate ? pending_rate : current_rate;
+    wire [33:0] launch_position = commit && delay_written ? {pending_delay, 16'd0} : next_position;
 
-    assign launch_enable = commit_control ? pending_enable : current_enable;
-    assign launch_select = commit_control ? pending_select : current_select;
+    assign launch_enable = commit ? pending_enable : current_enable;
+    assign launch_select = commit ? pending_select : current_select;
     assign launch_delay = launch_position[33:16];
 
     // Frame boundary
@@ -111,7 +106,8 @@ module tap_state #(
             current_enable <= launch_enable;
             current_select <= launch_select;
             previous_enable <= current_enable;
-            current_rate <= launch_rate;
+            if (commit)
+                current_rate <= pending_rate;
             position <= launch_position;
         end
     end
@@ -141,6 +137,6 @@ module tap_state #(
             next_position <= current_enable ? drifted_position : position;
     end
 
-    assign written_enable = control_wait != 2'd0 ? pending_enable : current_enable;
+    assign written_enable = pending_enable;
 
 endmodule

@@ -120,6 +120,7 @@ module tap_engine #(
             wire slot_match = register_slot == t;
             wire point_match = point_valid && point_tap[3:2] == engine_number && point_tap[1:0] == t;
 
+            // Positions move in the third cycle, after slot 3 has read its own
             tap_state #(
                 .INTERP_TAPS (INTERP_TAPS)
             ) u_state (
@@ -130,7 +131,7 @@ module tap_engine #(
                 .write_rate      (tap_register && slot_match && register_field == 2'd2),
                 .write_data      (config_data),
                 .frame_start     (frame_start),
-                .frame_advance   (frame_advance),
+                .frame_advance   (third_cycle),
                 .launch_enable   (launch_enable[t]),
                 .launch_select   (launch_select[t]),
                 .launch_delay    (launch_delay[t]),

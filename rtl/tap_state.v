@@ -38,7 +38,6 @@ module tap_state #(
 
     reg [23:0] current_rate;
     reg [33:0] position;
-    reg [33:0] next_position;
 
     wire tap_write = write_control || write_delay || write_rate;
 
@@ -88,7 +87,7 @@ module tap_state #(
     end
 
     // Next frame
-    wire [33:0] launch_position = commit && delay_written ? {pending_delay, 16'd0} : next_position;
+    wire [33:0] launch_position = commit && delay_written ? {pending_delay, 16'd0} : position;
 
     assign launch_enable = commit ? pending_enable : current_enable;
     assign launch_select = commit ? pending_select : current_select;
@@ -101,18 +100,14 @@ module tap_state #(
             current_select <= 1'b0;
             previous_enable <= 1'b0;
             current_rate <= 24'd0;
-            position <= 34'd0;
         end else if (frame_start) begin
             current_enable <= launch_enable;
             current_select <= launch_select;
             previous_enable <= current_enable;
             if (commit)
                 current_rate <= pending_rate;
-            position <= launch_position;
         end
     end
-
-    assign current_delay = position[33:16];
 
     // Drift with whole-position saturation
     wire signed [34:0] drift_sum = $signed({1'b0, position}) + $signed({{11{current_rate[23]}}, current_rate});
@@ -130,12 +125,19 @@ module tap_state #(
             drifted_position = drift_sum[33:0];
     end
 
+    // One position register serves both frames. It holds the frame's own
+    // position until frame_advance, which must come after the frame's last
+    // read of current_delay, and the next frame's position after that.
     always @(posedge clk) begin
         if (!reset_n)
-            next_position <= 34'd0;
-        else if (frame_advance)
-            next_position <= current_enable ? drifted_position : position;
+            position <= 34'd0;
+        else if (frame_start)
+            position <= launch_position;
+        else if (frame_advance && current_enable)
+            position <= drifted_position;
     end
+
+    assign current_delay = position[33:16];
 
     assign written_enable = pending_enable;
 

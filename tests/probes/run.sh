@@ -1,0 +1,22 @@
+#!/bin/sh
+# Every run of the slice bench with the inner checks: run.sh [RUN ...], from the repository root
+set -e
+
+work=build/verif3/probes
+mkdir -p "$work"
+verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module slice_probe_tb \
+    -Mdir "$work/obj" $(python3 -c "import json; print(' '.join(json.load(open('designs/slice.json'))['files']))") \
+    macros/fakeregfile_128x64.v macros/fakeram7_128x64.v macros/fakeram7_256x32.v \
+    tb/ICGx2_ASAP7_75t_R.v tb/slice_tb.sv tests/probes/engine_probe.sv tests/probes/slice_probe_tb.sv \
+    > "$work/build.log"
+
+runs=${*:-$(python3 -c "import json; print(' '.join(arg.split('=')[1] for arg in json.load(open('designs/slice.json'))['bench']['plusargs']))")}
+failed=0
+for run in $runs; do
+    extra=
+    [ "$run" = parking ] && extra=+parking
+    "$work/obj/Vslice_probe_tb" +test="$run" $extra > "$work/$run.log" 2>&1 || true
+    echo "$run: $(grep -E '^BENCH' "$work/$run.log") $(grep -E '^PROBE (PASS|FAIL)' "$work/$run.log")"
+    grep -q '^BENCH PASS' "$work/$run.log" && grep -q '^PROBE PASS' "$work/$run.log" || failed=$((failed + 1))
+done
+[ "$failed" -eq 0 ]

@@ -129,6 +129,7 @@ module tap_engine #(
                 .write_control   (tap_register && slot_match && register_field == 2'd0),
                 .write_delay     (tap_register && slot_match && register_field == 2'd1),
                 .write_rate      (tap_register && slot_match && register_field == 2'd2),
+                .write_rate_fine (tap_register && slot_match && register_field == 2'd3),
                 .write_data      (config_data),
                 .frame_start     (frame_start),
                 .frame_advance   (third_cycle),

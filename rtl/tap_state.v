@@ -11,6 +11,7 @@ module tap_state #(
     input             write_control,
     input             write_delay,
     input             write_rate,
+    input             write_rate_fine,
     input      [31:0] write_data,
     input             frame_start,
     input             frame_advance,
@@ -27,19 +28,19 @@ module tap_state #(
     localparam integer LARGEST_DELAY = 2048 - INTERP_TAPS - 2;
     localparam [10:0] MAX_DELAY = LARGEST_DELAY[10:0];
     localparam [17:0] MAX_DELAY_PHASE = {MAX_DELAY, 7'd0};
-    localparam [33:0] MAX_POSITION = {MAX_DELAY, 23'd0};
+    localparam [42:0] MAX_POSITION = {MAX_DELAY, 32'd0};
 
     reg        pending_enable;
     reg        pending_select;
     reg [17:0] pending_delay;
     reg        delay_written;
-    reg [23:0] pending_rate;
+    reg [32:0] pending_rate;
     reg [1:0]  commit_wait;
 
-    reg [23:0] current_rate;
-    reg [33:0] position;
+    reg [32:0] current_rate;
+    reg [42:0] position;
 
-    wire tap_write = write_control || write_delay || write_rate;
+    wire tap_write = write_control || write_delay || write_rate || write_rate_fine;
 
     // Written copies. Registers that were not written since the last commit
     // already hold the values in effect, so a commit can load them all.
@@ -51,7 +52,7 @@ module tap_state #(
             pending_enable <= 1'b0;
             pending_select <= 1'b0;
             pending_delay <= 18'd0;
-            pending_rate <= 24'd0;
+            pending_rate <= 33'd0;
         end else begin
             if (write_control) begin
                 pending_enable <= write_data[0];
@@ -60,7 +61,9 @@ module tap_state #(
             if (write_delay)
                 pending_delay <= delay_beyond ? MAX_DELAY_PHASE : written_delay;
             if (write_rate)
-                pending_rate <= write_data[23:0];
+                pending_rate[32:9] <= write_data[23:0];
+            if (write_rate_fine)
+                pending_rate[8:0] <= write_data[8:0];
         end
     end
 
@@ -87,11 +90,11 @@ module tap_state #(
     end
 
     // Next frame
-    wire [33:0] launch_position = commit && delay_written ? {pending_delay, 16'd0} : position;
+    wire [42:0] launch_position = commit && delay_written ? {pending_delay, 25'd0} : position;
 
     assign launch_enable = commit ? pending_enable : current_enable;
     assign launch_select = commit ? pending_select : current_select;
-    assign launch_delay = launch_position[33:16];
+    assign launch_delay = launch_position[42:25];
 
     // Frame boundary
     always @(posedge clk) begin
@@ -99,7 +102,7 @@ module tap_state #(
             current_enable <= 1'b0;
             current_select <= 1'b0;
             previous_enable <= 1'b0;
-            current_rate <= 24'd0;
+            current_rate <= 33'd0;
         end else if (frame_start) begin
             current_enable <= launch_enable;
             current_select <= launch_select;
@@ -110,19 +113,19 @@ module tap_state #(
     end
 
     // Drift with whole-position saturation
-    wire signed [34:0] drift_sum = $signed({1'b0, position}) + $signed({{11{current_rate[23]}}, current_rate});
-    wire               below_zero = drift_sum[34];
-    wire               above_max = drift_sum[33:0] > MAX_POSITION;
+    wire signed [43:0] drift_sum = $signed({1'b0, position}) + $signed({{11{current_rate[32]}}, current_rate});
+    wire               below_zero = drift_sum[43];
+    wire               above_max = drift_sum[42:0] > MAX_POSITION;
 
-    reg [33:0] drifted_position;
+    reg [42:0] drifted_position;
 
     always @(*) begin
         if (below_zero)
-            drifted_position = 34'd0;
+            drifted_position = 43'd0;
         else if (above_max)
             drifted_position = MAX_POSITION;
         else
-            drifted_position = drift_sum[33:0];
+            drifted_position = drift_sum[42:0];
     end
 
     // One position register serves both frames. It holds the frame's own
@@ -130,14 +133,14 @@ module tap_state #(
     // read of current_delay, and the next frame's position after that.
     always @(posedge clk) begin
         if (!reset_n)
-            position <= 34'd0;
+            position <= 43'd0;
         else if (frame_start)
             position <= launch_position;
         else if (frame_advance && current_enable)
             position <= drifted_position;
     end
 
-    assign current_delay = position[33:16];
+    assign current_delay = position[42:25];
 
     assign written_enable = pending_enable;
 

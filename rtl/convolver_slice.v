@@ -58,6 +58,7 @@ module convolver_slice (
     wire         segment_start;
     wire [3:0]   feed_valid;
     wire [3:0]   feed_segment;
+    wire [3:0]   feed_restart;
     wire [127:0] feed_sample;
     wire         frame_valid;
     wire         frame_segment;
@@ -91,6 +92,7 @@ module convolver_slice (
         .segment_start (segment_start),
         .feed_valid    (feed_valid),
         .feed_segment  (feed_segment),
+        .feed_restart  (feed_restart),
         .feed_sample   (feed_sample),
         .frame_valid   (frame_valid),
         .frame_segment (frame_segment)
@@ -219,6 +221,7 @@ module convolver_slice (
         .rst_n         (engine_rst_n[0]),
         .feed_valid    (feed_valid[0]),
         .feed_segment  (feed_segment[0]),
+        .feed_restart  (feed_restart[0]),
         .feed_sample   (feed_sample[31:0]),
         .cfg_valid     (cfg_valid[0]),
         .cfg_addr      (cfg_addr[9:0]),
@@ -242,6 +245,7 @@ module convolver_slice (
         .rst_n         (engine_rst_n[1]),
         .feed_valid    (feed_valid[1]),
         .feed_segment  (feed_segment[1]),
+        .feed_restart  (feed_restart[1]),
         .feed_sample   (feed_sample[63:32]),
         .cfg_valid     (cfg_valid[1]),
         .cfg_addr      (cfg_addr[19:10]),
@@ -265,6 +269,7 @@ module convolver_slice (
         .rst_n         (engine_rst_n[2]),
         .feed_valid    (feed_valid[2]),
         .feed_segment  (feed_segment[2]),
+        .feed_restart  (feed_restart[2]),
         .feed_sample   (feed_sample[95:64]),
         .cfg_valid     (cfg_valid[2]),
         .cfg_addr      (cfg_addr[29:20]),
@@ -288,6 +293,7 @@ module convolver_slice (
         .rst_n         (engine_rst_n[3]),
         .feed_valid    (feed_valid[3]),
         .feed_segment  (feed_segment[3]),
+        .feed_restart  (feed_restart[3]),
         .feed_sample   (feed_sample[127:96]),
         .cfg_valid     (cfg_valid[3]),
         .cfg_addr      (cfg_addr[39:30]),

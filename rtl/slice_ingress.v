@@ -22,6 +22,7 @@ module slice_ingress (
     output            segment_start,
     output reg [3:0]  feed_valid,
     output reg [3:0]  feed_segment,
+    output reg [3:0]  feed_restart,
     output reg [127:0] feed_sample,
     output reg        frame_valid,
     output reg        frame_segment
@@ -117,11 +118,13 @@ module slice_ingress (
         if (!rst_n) begin
             feed_valid <= 4'd0;
             feed_segment <= 4'd0;
+            feed_restart <= 4'd0;
             frame_valid <= 1'b0;
             frame_segment <= 1'b0;
         end else begin
             feed_valid <= {4{frame_start}};
             feed_segment <= {4{segment_start}};
+            feed_restart <= {4{frame_start}} & (select_now ^ select_effect);
             frame_valid <= frame_start;
             frame_segment <= segment_start;
         end

@@ -11,6 +11,7 @@ module tap_engine #(
     input         rst_n,
     input         feed_valid,
     input         feed_segment,
+    input         feed_restart,
     input  [31:0] feed_sample,
     input         cfg_valid,
     input  [9:0]  cfg_addr,
@@ -38,6 +39,7 @@ module tap_engine #(
     reg        reset_n;
     reg        frame_valid;
     reg        frame_segment;
+    reg        frame_restart;
     reg        config_valid;
     reg [9:0]  config_address;
     reg [31:0] config_data;
@@ -60,10 +62,12 @@ module tap_engine #(
     always @(posedge clk) begin
         if (!reset_n) begin
             frame_valid <= 1'b0;
+            frame_restart <= 1'b0;
             config_valid <= 1'b0;
             point_valid <= 1'b0;
         end else begin
             frame_valid <= feed_valid;
+            frame_restart <= feed_restart;
             config_valid <= cfg_valid;
             point_valid <= gain_valid;
         end
@@ -158,7 +162,7 @@ module tap_engine #(
         end
     endgenerate
 
-    // Window fill
+    // Window fill. A new input select restarts the fill like a first enable.
     wire active_next = |launch_enable;
     wire active_now = |current_enable;
 
@@ -169,7 +173,7 @@ module tap_engine #(
             fill <= 11'd0;
         else if (frame_start && !active_next)
             fill <= 11'd0;
-        else if (frame_start && !active_now)
+        else if (frame_start && (!active_now || frame_restart))
             fill <= 11'd1;
         else if (frame_start && fill != 11'd2047)
             fill <= fill + 11'd1;

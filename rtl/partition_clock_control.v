@@ -22,17 +22,20 @@ module partition_clock_control (
 
     assign reset_active = ~rst_n_sync | ~rst_n;
 
-    // tap CTRL copies, tap write timing per tap
+    // tap CTRL copies, one commit per tap: a write to any of the tap's
+    // registers restarts the wait of its enable
     reg [15:0] enable_written;
     reg [15:0] enable_pending;
     reg [15:0] enable_seen;
     reg [15:0] enable_effect;
 
+    wire        tap_write;
     wire        ctrl_write;
-    wire [3:0]  ctrl_tap;
+    wire [3:0]  write_tap;
 
-    assign ctrl_write = write_valid & ~write_target[3] & ~write_target[2] & (write_address[9:4] == 6'b010000) & (write_address[1:0] == 2'd0);
-    assign ctrl_tap = {write_target[1:0], write_address[3:2]};
+    assign tap_write = write_valid & ~write_target[3] & ~write_target[2] & (write_address[9:4] == 6'b010000);
+    assign ctrl_write = tap_write & (write_address[1:0] == 2'd0);
+    assign write_tap = {write_target[1:0], write_address[3:2]};
 
     integer t;
 
@@ -44,8 +47,9 @@ module partition_clock_control (
             enable_effect <= 16'd0;
         end else begin
             for (t = 0; t < 16; t = t + 1) begin
-                if (ctrl_write && ctrl_tap == t[3:0]) begin
-                    enable_written[t] <= write_enable_bit;
+                if (tap_write && write_tap == t[3:0]) begin
+                    if (ctrl_write)
+                        enable_written[t] <= write_enable_bit;
                     enable_pending[t] <= 1'b1;
                     enable_seen[t] <= 1'b0;
                 end else if (frame_start) begin

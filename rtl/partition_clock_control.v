@@ -1,7 +1,9 @@
 // The top keeps its own copies of the tap enables and the fading run bit, as
 // written and as in effect, and tracks every partition's writes until the
 // boundary that commits them. A gate is open during reset, while any of these
-// holds, and for 16 cycles after the last of them ends.
+// holds, and for 16 cycles after the last of them ends. Terms that only wait
+// for a boundary hold the gate open only while frames flow, so a partition
+// parks when input 0 stops.
 module partition_clock_control (
     input            clk,
     input            rst_n,
@@ -17,6 +19,8 @@ module partition_clock_control (
 );
 
     localparam DRAIN_CYCLES = 5'd16;
+    localparam FADING_FRAME_HOLD = 5'd8;
+    localparam ENGINE_FRAME_HOLD = 5'd16;
 
     wire reset_active;
 
@@ -120,21 +124,42 @@ module partition_clock_control (
         end
     end
 
+    // Frame flow. frame_start enters the holds directly, so a gate that was
+    // shut opens in time for its partition to take that frame's feed_valid
+    // or frame_valid, one cycle later.
+    reg  [4:0] frame_age;
+    wire       fading_frame_flow;
+    wire       engine_frame_flow;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            frame_age <= 5'd0;
+        else if (frame_start)
+            frame_age <= ENGINE_FRAME_HOLD;
+        else if (frame_age != 5'd0)
+            frame_age <= frame_age - 5'd1;
+    end
+
+    assign fading_frame_flow = frame_start | (frame_age > ENGINE_FRAME_HOLD - FADING_FRAME_HOLD);
+    assign engine_frame_flow = frame_start | (frame_age != 5'd0);
+
     // gate enables and drain counters
-    wire       fading_runs;
+    wire       fading_waits;
     wire [3:0] engine_hold;
     wire       fading_hold;
     reg  [4:0] engine_drain [0:3];
     reg  [4:0] fading_drain;
 
-    assign fading_runs = run_written | run_effect;
-    assign fading_hold = reset_active | fading_runs | fading_pending | fading_write;
+    assign fading_waits = run_effect | fading_pending;
+    assign fading_hold = reset_active | run_written | fading_write | (fading_frame_flow & fading_waits);
 
     genvar g;
 
     generate
         for (g = 0; g < 4; g = g + 1) begin : engine_gate
-            assign engine_hold[g] = reset_active | fading_runs | engine_pending[g] | engine_write[g] | (|enable_written[4*g +: 4]) | (|enable_effect[4*g +: 4]);
+            wire engine_waits = run_effect | engine_pending[g] | (|enable_effect[4*g +: 4]);
+
+            assign engine_hold[g] = reset_active | run_written | engine_write[g] | (|enable_written[4*g +: 4]) | (engine_frame_flow & engine_waits);
 
             always @(posedge clk) begin
                 if (engine_hold[g])

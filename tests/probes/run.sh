@@ -8,7 +8,7 @@ verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module sl
     -Mdir "$work/obj" $(python3 -c "import json; print(' '.join(json.load(open('designs/slice.json'))['files']))") \
     macros/fakeregfile_128x64.v macros/fakeram7_128x64.v macros/fakeram7_256x32.v \
     tb/ICGx2_ASAP7_75t_R.v tb/slice_tb.sv tests/probes/engine_probe.sv tests/probes/slice_probe_tb.sv \
-    > "$work/build.log"
+    > "$work/build.log" 2>&1
 
 runs=${*:-$(python3 -c "import json; print(' '.join(arg.split('=')[1] for arg in json.load(open('designs/slice.json'))['bench']['plusargs']))")}
 failed=0

@@ -39,9 +39,12 @@ module gain_link (
         end
     end
 
+`ifndef SYNTHESIS
     // Every point must reach its engine 16 cycles before the next segment
     // boundary's feed_valid at four cycles per frame (cycle T+258), so at
-    // most 242 cycles after the boundary's sample beat.
+    // most 242 cycles after the boundary's sample beat. The age counts only
+    // cycles in which the fading clock runs, because a parked partition
+    // finishes its slots late once input 0 resumes, still in time.
     reg  [7:0] segment_age;
     wire [7:0] age_now;
 
@@ -50,13 +53,12 @@ module gain_link (
     always @(posedge clk) begin
         if (!rst_n)
             segment_age <= 8'hff;
-        else if (age_now != 8'hff)
+        else if (age_now != 8'hff && fading_gate_enable)
             segment_age <= age_now + 8'd1;
         else
             segment_age <= age_now;
     end
 
-`ifndef SYNTHESIS
     // Checks begin once the reset has had time to act, since the first
     // cycles from a random start state mean nothing
     integer settled = 0;

@@ -92,6 +92,48 @@ phase 0, stored coefficient -256 at window sample c) whose gain is exactly
 to {32767, 0}, which gives a point of exactly 16384. The generator makes
 sure that no other input beat carries that word.
 
+Inner checks
+------------
+
+The sign-off bench sees only the ports, because it also runs on the
+netlists and on the flat design of the mutant check, where no inner name
+survives. Some rules of the specification show only inside the slice, so
+``tests/probes/run.sh`` builds the same bench inside ``slice_probe_tb``,
+which watches the engines' memories and the partition clocks, and runs
+every case through it::
+
+    tests/probes/run.sh
+    tests/probes/run.sh parking reload
+
+==================  ==========================================================
+check               rule
+==================  ==========================================================
+bank clock gating   Each history bank's read clock has exactly one edge for
+                    each cycle with a read access, and its write clock one for
+                    each write. The counts are compared half a cycle after
+                    every edge.
+window reads        Each window launch reads exactly the words that hold the
+                    window, at the addresses the specification's layout gives
+                    them, and a launch for a disabled tap reads nothing.
+coefficient RAM     No engine writes its coefficient RAM in a cycle that
+                    launches a read.
+parked clocks       Run ``parking`` only (``+parking``): from 64 cycles after
+                    the last write of the parking sequence to the next sample
+                    beat, no partition clock has an edge.
+==================  ==========================================================
+
+A window whose oldest sample is o (o = n - D - L + 1 for a launch at
+sample index n) covers words floor(o/2) to floor((o+L-1)/2), which is
+floor(((o mod 2) + L - 1)/2) + 1 words. At L = 7 that is four words for
+either parity of o. At L = 8 it is five when o is odd. The word that the
+engine writes in the same cycle is served from the bypass register and
+must not be read, so such a launch reads three banks.
+
+Each run prints the engines' launches and bank reads and the partitions'
+clock edges, and ends with ``PROBE PASS`` or ``PROBE FAIL`` after the
+bench's own verdict. These checks are not part of the sign-off command's
+mutant score, which judges the port-level bench alone.
+
 Runs
 ----
 
@@ -128,7 +170,8 @@ Frames come every four cycles except where noted.
        the four edges after. A delay write to tap 0 just before that
        reset never commits. A sample beat in the first cycle with
        ``tready`` high, then tap 0 and the last tap of each engine for two
-       segments, enabled before any new gain point, then every tap. Filter
+       segments, enabled before any new gain point, then every tap. Tap 0
+       drifts from its reset delay of zero with no ``DELAY`` written. Filter
        1 and the filter select of tap 5 are not written after the reset.
      - R1, R2, reset cases
    * - ``idle_engine``
@@ -140,7 +183,7 @@ Frames come every four cycles except where noted.
        latency.
      - R3
    * - ``drift``
-     - 10,073
+     - 10,681
      - Phase wraps up and down, a slow wrap, a delay rewrite whose data beat
        is in the last spare cycle of a frame, a rewrite of a drifting tap,
        drift into 0 and into 2039 (the limit at L = 7) at the largest rates,
@@ -148,13 +191,19 @@ Frames come every four cycles except where noted.
        engine 0. Tap 0 drifts up from its reset position with no delay
        written, and engine 0's taps swap outputs while enabled. Engines 2
        and 3 drift at short delays, with taps at D = 0 in later slots, and
-       their rates are rewritten in mid-traffic. Every engine swaps its
-       input, and an input select and a rate of every tap are each replaced
-       late in the next frame, so they never take effect. The run has 2,140
-       frames, so a window at 2039 fills and the windows of short delays
-       cross the history's wrap. Meanwhile the slot 1 taps of engines 0, 2
-       and 3 sit at delays of 2,016, 1,984 and 1,920, whose windows lie 32,
-       64 and 128 samples beyond the word being written.
+       their rates are rewritten in mid-traffic. Taps 8, 12, 13 and 15 have
+       a nonzero ``RATE_FINE``. A rate of every tap is replaced late in the
+       next frame, so it never takes effect. By frame 2,140 a window at 2039
+       has filled and the windows of short delays have crossed the history's
+       wrap, while the slot 1 taps of engines 0, 2 and 3 sit at delays of
+       2,016, 1,984 and 1,920, whose windows lie 32, 64 and 128 samples
+       beyond the word being written. Then one packet writes ``CTRL``,
+       ``DELAY``, ``RATE`` and ``RATE_FINE`` of tap 4 across a sample beat,
+       a ``DELAY`` rewrite of tap 12 lands on the frame whose drift would
+       wrap its phase, and engines 0, 2 and 3 change input twice while
+       engine 1 is written the select it has. Between the changes a select
+       is replaced late in the next frame by the one in effect. The run has
+       2,290 frames.
      - R4, R7, D1
    * - ``gain_ramps``
      - 2,340
@@ -190,17 +239,43 @@ Frames come every four cycles except where noted.
        about 56 steps into a ramp, and its taps resume at frame 2 of later
        segments, once with fading halted and once in a new ramp.
      - S1
+   * - ``reload``
+     - 2,882
+     - Engines 2 and 3 run two taps each on the designed coefficient sets,
+       one stepping a phase per frame and one at a fixed phase. Engine 2 is
+       disabled and gets a new table (the sets shifted by 64 phases) whose
+       first beat follows the second boundary after its last disable write.
+       Engine 3 gets the same table a frame early, in a frame of seven
+       cycles: the high halves of words 0 and 1 arrive before the disable
+       lands, and word 2 has its low half before it and its high half
+       after. Both engines then run again, with taps on words 0 and 2.
+     - coefficient reload
+   * - ``parking``
+     - 3,672
+     - All 16 taps and fading run for three segments. Input 0 stops after
+       frame 191, and 40 cycles later the slice is parked: every tap is
+       disabled, fading is halted and a coefficient word is written, which
+       is dropped. After 400 idle cycles input 0 resumes on the segment
+       boundary of frame 192, where the halt lands, and the disables land
+       at frame 193. Two beats later a coefficient word is stored, and taps
+       on both words and fading start again. Tap 3 comes back on the
+       boundary of frame 320, the first with new gain points since the
+       halt, so its gain restarts at the target that boundary loads.
+     - idle power, parking
 
-The two power runs have these windows at 1.0 ns per cycle (edge k is at
+The three power runs have these windows at 1.0 ns per cycle (edge k is at
 k + 0.5 ns). In ``idle`` the window starts after the last engine and the
-fading partition have stopped.
+fading partition have stopped, with the inputs running. In ``parking`` it
+starts 64 cycles after the last parking write, with input 0 stopped, and
+ends before the sample beat that resumes it.
 
-============  =====================  ======================  ======================
-run           frames                 edges                   time (ns)
-============  =====================  ======================  ======================
-``workload``  0 to 2,099, sustained  1,609 to 10,021         1,610 to 10,022
-``idle``      140 to 999, parked     1,191 to 4,643          1,192 to 4,644
-============  =====================  ======================  ======================
+=============  =====================  ======================  ======================
+run            frames                 edges                   time (ns)
+=============  =====================  ======================  ======================
+``workload``   0 to 2,099, sustained  1,609 to 10,021         1,610 to 10,022
+``idle``       140 to 999, parked     1,191 to 4,643          1,192 to 4,644
+``parking``    none, parked           2,483 to 2,819          2,484 to 2,820
+=============  =====================  ======================  ======================
 
 The ``errors`` run covers these cases:
 
@@ -228,36 +303,100 @@ two writes to ``DELAY``, and enable then disable,      tap 1 takes delay 5, tap 
 before the first commits
 =====================================================  ==================================================
 
+Second design review
+--------------------
+
+The second design review changed five rules, and each has its own tests.
+The model's self-tests (``model/test_model.py``) check every rule on its
+own, and the runs check the RTL against the model.
+
+Case 2, a coefficient load after a disable, needs no change of the
+design, only the wait that software keeps. In ``reload`` engine 2 is
+loaded right after the wait and engine 3 one frame early, so two words are
+dropped whole, the word astride the disable's commit is stored whole, and
+the taps that then read words 0 and 2 show which value each word holds.
+``parking`` adds a word written while input 0 is stopped, which is dropped,
+and one written two beats after it resumes, which is stored. The inner
+check of the coefficient RAM runs in every run.
+
+Case 3, parking with input 0 stopped, changes nothing at the ports. In
+``parking`` the outputs after the resume match the model, the halt and the
+disables land at the frames the model gives, and the parked clocks check
+fails if any partition clock still has an edge 64 cycles after the last
+parking write.
+
+Case 4, the drift's resolution, is checked in ``drift``, where four taps
+have a nonzero ``RATE_FINE``. The generator checks that the outputs change
+when ``RATE_FINE`` is left out, so the fine part reaches the outputs. The
+unit test ``tests/unit/tap_state/run.py`` runs ``tap_state`` alone at
+1 m/s, with a frame in every second cycle. That is its shortest frame,
+because the position drifts only in a cycle that has ``frame_advance`` and
+no ``frame_start``. A speed of 1 m/s moves a delay by 1/c seconds per
+second, which is 3.336e-9 sample per sample or 14.33 units of 2^-32, so
+the rate is 14 (0.98 m/s). One phase step is 2^25 units, so the phase moves
+from 126 through the wrap into D = 101 at frames j + 2,396,746,
+j + 4,793,491 and j + 7,190,236 after the commit at frame j, as the test
+works out in Python and compares.
+
+Case 5, one commit per tap, is checked in ``drift`` by a packet that writes
+``CTRL``, ``DELAY``, ``RATE`` and ``RATE_FINE`` of tap 4 across a sample
+beat, where a ``CTRL`` that landed alone would flip the output select a
+frame early, and by a ``DELAY`` rewrite of tap 12 that lands on the frame
+whose drift would wrap the phase into the next integer delay. The generator
+checks that the rewrite meets the wrap.
+
+Case 6, the history restart on a changed input select, is checked in
+``drift``: engines 0, 2 and 3 change input twice, each tap gives zeros
+until its window is filled from the new input, engine 1 is written the
+select it already has and keeps its history, and a select replaced late in
+the next frame restarts nothing.
+
+The review also asked for three checks against mutants. The bank clock
+gating and window read checks are inner checks (above), and ``reset`` now
+lets tap 0 drift from its reset delay, with no ``DELAY`` written, after the
+reset that cuts a pending ``DELAY`` write.
+
 Results
 -------
 
-All runs were made on the RTL of commit 182597c with the model of commit
-d478a94. Verilator (``--binary --timing``) ran them under the sign-off
-command's ``design,bench`` groups, and the four-state simulator ran them
-with seed 1. Both need the kit's clock gate cell, which the sign-off command
-supplies. For our own runs ``tb/ICGx2_ASAP7_75t_R.v`` stands in for it.
+The runs were last made on the RTL of commit 7a8a6af, which has every
+change of the second design review, with the model of commit 1b37014.
+Verilator (``--binary --timing``) ran them under the sign-off command's
+``lock,design,bench,coverage`` groups and through the inner checks. The
+sign-off command supplies the kit's clock gate cell, and for our own runs
+``tb/ICGx2_ASAP7_75t_R.v`` stands in for it. The column for 182597c, the
+RTL before the review's changes, comes from our own Verilator build of the
+same bench and inner checks.
 
-================  ===========  ===========  ============================================
-run               Verilator    four-state   figures
-================  ===========  ===========  ============================================
-``workload``      pass         pass         ``cycles_per_sample`` 4.0000
-``latency``       pass         pass         ``latency_cycles`` 24
-``reset``         pass         pass
-``idle_engine``   pass         pass         ``latency_cycles`` 24
-``drift``         pass         pass
-``gain_ramps``    pass         pass
-``errors``        pass         pass
-``saturation``    pass         pass
-``idle``          pass         pass
-``gated_gain``    pass         pass
-================  ===========  ===========  ============================================
+================  ============  ============  ============================================
+run               182597c       7a8a6af       figures
+================  ============  ============  ============================================
+``workload``      pass          pass          ``cycles_per_sample`` 4.0000
+``latency``       pass          pass          ``latency_cycles`` 24
+``reset``         fail          pass
+``idle_engine``   pass          pass          ``latency_cycles`` 24
+``drift``         fail          pass
+``gain_ramps``    pass          pass
+``errors``        pass          pass
+``saturation``    pass          pass
+``idle``          pass          pass
+``gated_gain``    pass          pass
+``reload``        pass          pass
+``parking``       fail          pass          parked 337 cycles, partition clock edges 0
+================  ============  ============  ============================================
 
-The ten runs simulate about 41,000 edges and take 0.6 s together in
-Verilator, after a build of about a minute. Every run also passes from
-random start states (``+verilator+rand+reset+2``, seeds 1 to 3) and from all
-ones (``+verilator+rand+reset+1``), with the RTL's assertions on. The table
-holds for ``drift``, ``reset`` and ``gain_ramps`` as extended for the
-partition mutants below, which we ran again in both simulators.
+On 182597c, ``reset`` and ``drift`` fail on the first frame whose output
+depends on ``RATE_FINE`` (frame 150 of ``reset``, frame 368 of ``drift``),
+and ``parking`` passes at the ports but fails the parked clocks check,
+because all five partition clocks ran through the 337 parked cycles. Every
+other run passes its inner checks on both.
+
+The twelve runs simulate about 48,000 edges and take 0.6 s together in
+Verilator, after a build of about a minute. On 182597c the ten runs of the
+time also passed in the four-state simulator with seed 1, from random
+start states (``+verilator+rand+reset+2``, seeds 1 to 3) and from all ones
+(``+verilator+rand+reset+1``), with the RTL's assertions on. Those have
+not been run again on 7a8a6af.
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~

@@ -853,7 +853,12 @@ def parking():
     for tap in (6, 11, 12):
         stim.tap_control(tap, 1, tap % 2)
     stim.fading_run(1)
-    stim.samples(x0[200:400], x1[200:400])
+    stim.samples(x0[200:318], x1[200:318])
+
+    # Tap 3 comes back on the boundary of frame 320, the first to take
+    # points since the halt, so its gain restarts at the new target
+    stim.tap_control(3, 1, 1)
+    stim.samples(x0[318:400], x1[318:400])
     return stim
 
 
@@ -885,6 +890,10 @@ def check_runs(name, model):
                                                         "COEF word 1 dropped, a tap is enabled"]
     if name == "parking":
         assert model.coefficients[0][5] == designed_word(5) and model.coefficients[0][6] == designed_word(90)
+        frames = {frame.number: frame for frame in model.frames}
+        assert [frames[number].taps[3].enable for number in (319, 320)] == [0, 1]
+        points = {entry.number: entry.points for entry in model.points}
+        assert frames[320].taps[3].gain == points[256][3] != frames[319].taps[3].gain
     if name == "drift":
         frames = {frame.number: frame for frame in model.frames if frame.taps is not None}
         first, landing = RUN_MARKS["drift"]["rewrite"]

@@ -5,9 +5,9 @@ The plan was reviewed by reading, against the requirements, before design
 work started. Each row gives a failing case that the reviewers worked through
 the plan, its severity, the fix now in the specification, and the test or run
 that shows the fix. Bench runs are named as in the test plan (Verification,
-Runs). Rows R1 to R8 come from the first review, row S1 from a second review
-of the plan, and rows D1 to D4 from our own reading while writing the
-specification.
+Runs). Rows R1 to R8 come from the first review, rows S1 to S6 from a
+second review of the plan, and rows D1 to D4 from our own reading while
+writing the specification.
 
 .. list-table::
    :header-rows: 1
@@ -99,6 +99,63 @@ specification.
        reaches every engine. A tap whose enable takes effect restarts its
        gain at its target with a zero step.
      - Bench run ``gated_gain`` (both cases of the finding).
+   * - S2
+     - A disable written in cycle 1 or 2 of a frame commits at the second
+       boundary (cycle 8), so a coefficient load whose phase 0 high half
+       lands in cycle 6 is dropped silently while phase 1 is stored. The
+       host has no readback.
+     - medium
+     - The interface specification gives the wait: two sample beats after
+       the last disable before the first ``COEF`` beat. A word is stored or
+       dropped whole, by the frame of its high half. No RTL change was
+       needed.
+     - Bench run ``reload`` (a load right after the wait, all stored, and
+       one a frame early, its first words dropped whole); the probe check
+       that the coefficient RAM is never written in a cycle that launches
+       a read, over every run.
+   * - S3
+     - The chassis stops input 0 and then disables every tap. No boundary
+       comes, nothing commits, and all four engine clocks run on, above the
+       idle power limit.
+     - high
+     - Terms that wait for a boundary hold a gate only while frames flow
+       (16 cycles after a frame starts, 8 for the fading gate). The next
+       sample beat opens the gates in time, and the writes commit as
+       before.
+     - Bench run ``parking``; the probe check that every partition clock
+       stops within 64 cycles of the last parking write; idle power with
+       input 0 running and stopped (implementation checks).
+   * - S4
+     - ``RATE`` has 24 bits of 2^-23 sample per frame, so the smallest
+       drift, 1.19e-7 s/s, is a path changing at 36 m/s, and a path at
+       1 m/s rounds to no drift.
+     - medium
+     - A 33-bit rate of 2^-32 sample per frame (``RATE`` and
+       ``RATE_FINE``) over a 43-bit position: steps of 2.33e-10 s/s
+       (0.070 m/s), the range still -1 to 1 sample per sample.
+     - Bench run ``drift`` (``RATE_FINE`` on four taps); the unit test of
+       ``tap_state`` at 1 m/s over several phase steps.
+   * - S5
+     - ``DELAY`` and ``RATE`` written in one packet can commit at different
+       boundaries when its beats straddle a sample beat, and a rewrite can
+       meet a drift wrap in the same frame.
+     - medium
+     - The four registers of a tap commit together, at the second boundary
+       after the tap's last write. A ``DELAY`` commit replaces that frame's
+       drifted position, so the window and phase both come from the
+       written value.
+     - Bench run ``drift`` (a four-register packet across a sample beat,
+       and a rewrite that lands on a phase wrap).
+   * - S6
+     - Changing an engine's input select while its taps run leaves the old
+       input in the history, and the new link replays it for up to 2,048
+       samples.
+     - medium
+     - The select takes effect at the second boundary after its write, and
+       if the bit changes there the engine's history restarts with that
+       frame's sample, so windows reaching before it contribute zero.
+     - Bench run ``drift`` (select changes in mid-traffic, a rewrite of the
+       select in effect, a late replacement).
    * - D1
      - A configuration write in the spare cycle just before a boundary's
        sample beat reaches the partition after that boundary if the

@@ -60,8 +60,9 @@ scan shift         each level's netlist and the         every chain passes the p
                    flow's chain report                  exactly its reported flops, at most 500
 four-state reset   the slice RTL                        no control signal unknown once reset
                                                         has acted
-idle power         the three netlists and parasitics,   idle at most 15% of the workload, for
-                   the bench's idle and workload runs   the standard cells
+idle power         the three netlists and parasitics,   idle and parked each at most 15% of the
+                   the bench's idle, parking and        workload, for the standard cells
+                   workload runs
 SLVT share         the three DEFs                       at most 25% of the cells, per level and
                                                         overall
 utilization        the partitions' DEFs                 52% (engine) and 54% (fading), within
@@ -92,9 +93,12 @@ Four-state reset (``check-reset-x``, ``tests/reset/slice_reset_x_tb.sv``)
    This is the test of review finding R1.
 
 Idle power (``check-power``, ``power_window.tcl``, ``idle_power.py``)
-   The slice bench (runs ``idle`` and ``workload``) runs on the three
-   netlists, and each level's nets are dumped in the run's window of the
-   test plan. The router's timer links the netlists as one hierarchy with
+   The slice bench runs on the three netlists, and each level's nets are
+   dumped in a window of three runs: ``idle`` (taps disabled and fading
+   halted with input 0 running) and ``workload`` in the test plan's
+   windows, and ``parking`` once input 0 has been idle for 100 cycles
+   after the slice was parked with its input stopped, up to the next beat
+   (the parked window). The router's timer links the netlists as one hierarchy with
    the TT libraries, reads each level's parasitics at its instances and
    then each window's activity, and reports the power. Standard cells are
    the sequential, combinational and clock groups. The SRAMs are left

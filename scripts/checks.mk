@@ -71,8 +71,12 @@ check-reset-x:
 
 # Idle against workload power of the standard cells at TT, in the test plan's windows
 POWER := $(CHECKS)/power
-POWER_WINDOW.idle := 1192 4644
-POWER_WINDOW.workload := 1610 10022
+POWER_ARGS.idle := +test=idle +from_ns=1192 +to_ns=4644
+POWER_ARGS.workload := +test=workload +from_ns=1610 +to_ns=10022
+# Parked with input 0 stopped: from 100 idle input cycles into the parking
+# run's stop to its next beat
+POWER_ARGS.parked := +test=parking +quiet_cycles=100
+POWER_RUNS := idle parked workload
 power_netlists := $(foreach level,$(CHECK_LEVELS),$(CURDIR)/$(CHECKS)/$(level)/layout.v)
 power_spefs := top $(CURDIR)/$(CHECKS)/slice/layout.spef u_fading $(CURDIR)/$(CHECKS)/fading/layout.spef \
 	$(foreach engine,0 1 2 3,u_engine_$(engine) $(CURDIR)/$(CHECKS)/engine/layout.spef)
@@ -85,16 +89,13 @@ check-power: $(addprefix checks-layout-,$(CHECK_LEVELS))
 	python3 scripts/cell_models.py $(POWER)/cells.v --netlists $(power_netlists)
 	printf "%s\n" $(POWER)/cells.v $(MACRO_MODELS) $(power_netlists) tb/slice_tb.sv tests/power/slice_power_tb.sv \
 		> $(POWER)/files.f
-	for run in idle workload; do \
-		set -- $(POWER_WINDOW.idle); [ $$run = workload ] && set -- $(POWER_WINDOW.workload); \
-		$(call four_state_sim,$(POWER)/files.f,slice_power_tb) +test=$$run +from_ns=$$1 +to_ns=$$2 \
-			+vcd=$(POWER)/$$run.vcd > $(POWER)/$$run.log 2>&1 || { tail -5 $(POWER)/$$run.log; exit 1; }; \
-		grep "^POWER WINDOW" $(POWER)/$$run.log || exit 1; \
-	done
+	$(foreach run,$(POWER_RUNS),$(call four_state_sim,$(POWER)/files.f,slice_power_tb) $(POWER_ARGS.$(run)) \
+		+vcd=$(POWER)/$(run).vcd > $(POWER)/$(run).log 2>&1 || { tail -5 $(POWER)/$(run).log; exit 1; }; \
+		grep "^POWER WINDOW" $(POWER)/$(run).log || exit 1;)
 	$(call check_flow,slice) CORNERS=typical TYPICAL_LIB_FILES=$(power_libs) run \
 		RUN_SCRIPT=$(CURDIR)/scripts/power_window.tcl RUN_LOG_NAME_STEM=power POWER_REPORTS=$(CURDIR)/$(POWER) \
 		'POWER_NETLISTS=$(power_netlists)' 'POWER_SPEFS=$(power_spefs)' \
-		'POWER_RUNS=idle $(CURDIR)/$(POWER)/idle.vcd workload $(CURDIR)/$(POWER)/workload.vcd' \
+		'POWER_RUNS=$(foreach run,$(POWER_RUNS),$(run) $(CURDIR)/$(POWER)/$(run).vcd)' \
 		> $(POWER)/power.log 2>&1 || { tail -5 $(POWER)/power.log; exit 1; }
 	rm -f $(POWER)/*.vcd
 	python3 scripts/idle_power.py $(POWER) $(if $(filter-out 3,$(words $(final_stages))),--estimate)
@@ -139,7 +140,7 @@ checks-faults: $(addprefix checks-layout-,$(CHECK_LEVELS))
 	awk '$$2 == "u_engine_1" { $$7 += 2000 } { print }' $(CHECKS)/slice/layout.def > $(CHECKS)/faults/channel.def
 	@$(call expect_failure,channel_widened,python3 scripts/check_channels.py $(CHECKS)/faults/channel.def \
 		$(SLICE_VIEWS)/tap_engine.lef $(SLICE_VIEWS)/fading_generator.lef,over 12.0 um)
-	for run in idle workload; do \
+	for run in $(POWER_RUNS); do \
 		cp $(POWER)/workload.rpt $(CHECKS)/faults/power/$$run.rpt; \
 		cp $(POWER)/workload.annotation $(CHECKS)/faults/power/$$run.annotation; \
 	done

@@ -40,15 +40,16 @@ def read_annotation(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reports", help="folder of RUN.rpt and RUN.annotation")
-    parser.add_argument("--idle", default="idle")
+    parser.add_argument("--idle", action="append", help="an idle run (repeat for several); default idle and parked")
     parser.add_argument("--workload", default="workload")
     parser.add_argument("--estimate", action="store_true", help="parasitics from placement, not extraction")
     arguments = parser.parse_args()
 
+    idle_runs = arguments.idle or ["idle", "parked"]
     faults = []
     cells = {}
     print(f"{'run':9} {'cells mW':>9} {'macros mW':>10} {'annotated':>10}")
-    for run in (arguments.idle, arguments.workload):
+    for run in idle_runs + [arguments.workload]:
         stem = os.path.join(arguments.reports, run)
         if not os.path.exists(stem + ".rpt") or not os.path.exists(stem + ".annotation"):
             raise SystemExit(f"FAULT: no power report {stem}.rpt or its annotation")
@@ -61,11 +62,12 @@ def main():
 
     if cells[arguments.workload] <= 0:
         raise SystemExit("FAULT: no workload power")
-    share = 100.0 * cells[arguments.idle] / cells[arguments.workload]
     kind = "an estimate on placement parasitics" if arguments.estimate else "on extracted parasitics"
-    print(f"idle share of the standard cells' power: {share:.1f}%, {kind}")
-    if share > LIMIT_PCT:
-        faults.append(f"idle share {share:.1f}% is over {LIMIT_PCT:.0f}%")
+    for run in idle_runs:
+        share = 100.0 * cells[run] / cells[arguments.workload]
+        print(f"{run} share of the standard cells' power: {share:.1f}%, {kind}")
+        if share > LIMIT_PCT:
+            faults.append(f"{run} share {share:.1f}% is over {LIMIT_PCT:.0f}%")
     for fault in faults:
         print(f"FAULT: {fault}")
     print("IDLE POWER " + ("FAIL" if faults else "PASS"))

@@ -13,6 +13,10 @@ module engine_probe #(
   input  logic [7:0]  bank_write_enable,
   input  logic [55:0] bank_write_address,
   input  logic [7:0]  bank_write_clock,
+  // frames, writes and tap enables of the engine
+  input  logic        frame,
+  input  logic        configuration,
+  input  logic [3:0]  enables,
   // the window launch of the history
   input  logic        window_read,
   input  logic [10:0] window_index,
@@ -29,6 +33,10 @@ module engine_probe #(
   int write_accesses [8];
   int launches;
   int bank_reads;
+  int frame_launches;
+  int frame_reads;
+  int frame_writes;
+  logic [3:0] frame_enables;
 
   function automatic int words_needed(input logic [10:0] oldest);
     return (int'(oldest[0]) + INTERP_TAPS - 1) / 2 + 1;
@@ -91,6 +99,26 @@ module engine_probe #(
           fail($sformatf("%0t: bank %0d reads word %0d, the window needs %0d", $time, b,
                          bank_read_address[7 * b +: 7], address[b]));
     end
+  end
+
+  // Bank reads per frame. Each tap enabled in the frame is read once, and
+  // a configuration write may read slot 0 again, since it can change that
+  // tap's next window.
+  always @(posedge clk) begin
+    if (counting && frame) begin
+      if (frame_launches > $countones(frame_enables) + frame_writes ||
+          frame_reads > words_needed(11'd1) * ($countones(frame_enables) + frame_writes))
+        fail($sformatf("%0t: %0d bank reads in %0d launches in a frame of %0d enabled taps and %0d writes",
+                       $time, frame_reads, frame_launches, $countones(frame_enables), frame_writes));
+      frame_launches = 0;
+      frame_reads = 0;
+      frame_writes = 0;
+      frame_enables = '0;
+    end
+    frame_launches += int'(window_read);
+    frame_reads += $countones(bank_read_enable);
+    frame_writes += int'(configuration);
+    frame_enables |= enables;
   end
 
   // The single-port coefficient RAM never takes a write in a read's cycle

@@ -13,8 +13,10 @@ verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module sl
 runs=${*:-$(python3 -c "import json; print(' '.join(arg.split('=')[1] for arg in json.load(open('designs/slice.json'))['bench']['plusargs']))")}
 failed=0
 for run in $runs; do
+    # The windows in which the partition clocks must be stopped
     extra=
     [ "$run" = parking ] && extra=+parking
+    [ "$run" = idle ] && extra="+quiet_from=1191 +quiet_to=4643"
     "$work/obj/Vslice_probe_tb" +test="$run" $extra > "$work/$run.log" 2>&1 || true
     echo "$run: $(grep -E '^BENCH' "$work/$run.log") $(grep -E '^PROBE (PASS|FAIL)' "$work/$run.log")"
     grep -q '^BENCH PASS' "$work/$run.log" && grep -q '^PROBE PASS' "$work/$run.log" || failed=$((failed + 1))

@@ -18,6 +18,9 @@
     .bank_write_enable  (`BANKS(e, write_enable)), \
     .bank_write_address (`BANKS(e, write_address)), \
     .bank_write_clock   (`BANKS(e, write_clk)), \
+    .frame              (bench.dut.u_engine_``e``.frame_valid), \
+    .configuration      (bench.dut.u_engine_``e``.config_valid), \
+    .enables            (bench.dut.u_engine_``e``.current_enable | bench.dut.u_engine_``e``.launch_enable), \
     .window_read        (bench.dut.u_engine_``e``.u_history.read_enable), \
     .window_index       (bench.dut.u_engine_``e``.u_history.read_index), \
     .window_delay       (bench.dut.u_engine_``e``.u_history.read_delay), \
@@ -57,9 +60,13 @@ module slice_probe_tb;
 
   // Parking. With +parking, once input 0 has stopped and the parking writes
   // have come, every partition clock must stop within PARK_CYCLES of the
-  // last write and stay stopped until the next sample beat.
+  // last write and stay stopped until the next sample beat. With
+  // +quiet_from and +quiet_to the clocks must be stopped between those
+  // edges too, as in a power window of a parked slice whose input runs.
   bit check_parking;
   bit parked;
+  int quiet_from;
+  int quiet_to;
   int cycle;
   int last_sample;
   int last_write;
@@ -68,6 +75,10 @@ module slice_probe_tb;
 
   initial begin
     check_parking = $test$plusargs("parking");
+    if (!$value$plusargs("quiet_from=%d", quiet_from) || !$value$plusargs("quiet_to=%d", quiet_to)) begin
+      quiet_from = -1;
+      quiet_to = -2;
+    end
     last_sample = -1;
     last_write = -1;
   end
@@ -79,7 +90,7 @@ module slice_probe_tb;
     sample_beat = bench.in0_tvalid === 1'b1 && bench.in0_tready === 1'b1 && bench.in0_tuser === 1'b0;
     write_beat = bench.in0_tvalid === 1'b1 && bench.in0_tready === 1'b1 && bench.in0_tuser === 1'b1;
     parked = check_parking && last_sample >= 0 && last_write > last_sample && cycle - last_write >= PARK_CYCLES &&
-             !sample_beat;
+             !sample_beat || cycle >= quiet_from && cycle <= quiet_to;
     if (parked)
       parked_cycles++;
     if (sample_beat)
@@ -109,7 +120,7 @@ module slice_probe_tb;
                                                                                     : u_probe_3.bank_reads);
     $display("PROBE partition clock edges %0d %0d %0d %0d, fading %0d", partition_edges[0],
              partition_edges[1], partition_edges[2], partition_edges[3], partition_edges[4]);
-    if (check_parking) begin
+    if (check_parking || quiet_from >= 0) begin
       $display("PROBE parked for %0d cycles, with partition clock edges %0d %0d %0d %0d, fading %0d",
                parked_cycles, parked_edges[0], parked_edges[1], parked_edges[2], parked_edges[3],
                parked_edges[4]);
@@ -119,8 +130,7 @@ module slice_probe_tb;
       end
       for (int p = 0; p < 5; p++)
         if (parked_edges[p] != 0) begin
-          $display("PROBE ERROR partition %0d clock still runs %0d cycles after the last parking write",
-                   p, PARK_CYCLES);
+          $display("PROBE ERROR partition %0d clock runs while the slice is parked", p);
           errors++;
         end
     end

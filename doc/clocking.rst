@@ -96,23 +96,29 @@ Tap arrivals
 ``make taps-slice TAP_STAGE=STAGE`` reports each tap's clock arrival at SS
 and FF (the middle of early and late), the partitions' register arrival
 behind it, and the top's registers, and fails when the four engine taps
-spread over the specification's 15 ps (``TAP_SPREAD_LIMIT``). On the final
-layout, with extracted parasitics:
+spread over the specification's 15 ps (``TAP_SPREAD_LIMIT``). This is the
+report on the final layout, with extracted parasitics, from the layouts
+rebuilt at commit ``1de54fd`` and the hand-off run of 2026-12-20 20:44 UTC
+(``make handoff``, which keeps it as
+``build/handoff/slice/convolver_slice.taps.txt``)::
 
-===========  =========  =========  =========  =========
-partition    SS tap     SS regs    FF tap     FF regs
-===========  =========  =========  =========  =========
-u_engine_0   169.2      367.4      100.2      213.9
-u_engine_1   168.5      366.7      99.7       213.5
-u_engine_2   169.3      367.6      100.2      214.0
-u_engine_3   168.6      366.9      99.8       213.6
-u_fading     212.8      371.9      113.5      202.6
-===========  =========  =========  =========  =========
+    partition    gate                     view                  SS tap   SS regs    FF tap   FF regs
+    u_engine_0   u_engine_gate_0.u_icg    tap_engine             169.2     367.4     100.2     213.9
+    u_engine_1   u_engine_gate_1.u_icg    tap_engine             168.5     366.7      99.7     213.5
+    u_engine_2   u_engine_gate_2.u_icg    tap_engine             169.3     367.6     100.2     214.0
+    u_engine_3   u_engine_gate_3.u_icg    tap_engine             168.6     366.9      99.8     213.6
+    u_fading     u_fading_gate.u_icg      fading_generator       212.8     371.9     113.5     202.6
 
-The engine taps spread by 0.8 ps at SS and 0.5 ps at FF. The top's
-registers arrive from 350.6 to 386.9 ps at SS (mean 361.0 ps, 7.1 ps
-ahead of the partitions' mean) and from 199.9 to 243.1 ps at FF (0.9 ps
-ahead).
+    SS: engine taps spread 0.8 ps (limit 15); top registers 350.6 to 386.9 ps, mean 361.0 ps, ...
+    FF: engine taps spread 0.5 ps (limit 15); top registers 199.9 to 243.1 ps, mean 210.6 ps, ...
+
+The four engine taps lie within 0.8 ps of each other at SS and 0.5 ps at
+FF, well inside the 15 ps. The fading tap comes 43.9 ps after the engine
+taps' mean at SS and 13.5 ps after it at FF. That offset is the four delay
+cells of its branch, and it puts the fading registers (371.9 and 202.6 ps)
+within 5 and 11 ps of the engines' registers. The top's own registers
+arrive 7.1 ps (SS) and 0.9 ps (FF) ahead of the partitions' mean.
+``make clock-excerpt`` prints these figures again from a new hand-off.
 
 ``make taps-fault-slice`` checks the report itself. It turns the east bar
 end into a BUFx2 and expects the report to fail, which on the tree's stage
@@ -157,3 +163,21 @@ rising clock. The flat run in shift mode therefore takes the gates' test
 enables as 0, which leaves each gate to its own enable and passes both
 edges. The setup slack in shift mode is that of the reset's bound, since
 every register path has the 10 ns period.
+
+Insertion at the slice's clock pin
+----------------------------------
+
+The chip feeds eight slices from its own tree and balances them at their
+``clk`` pins, so what it needs of the slice is the insertion behind that
+pin. Every port of the slice is held by one of the top's own registers,
+and the port budgets count from those registers' mean arrival. That mean
+is the slice's insertion delay: 361.0 ps at SS and 210.6 ps at FF, a
+range of 150.4 ps over the corners. The top's registers spread around it
+from 350.6 to 386.9 ps at SS and from 199.9 to 243.1 ps at FF, and the
+slice's own Liberty view gives its clock pin a tree path of 330.5 to
+387.7 ps at SS and 187.8 to 246.4 ps at FF (early to late, at a 10 ps
+slew at the pin). Flat, the latest of all clock pins, the partitions'
+registers and SRAMs included, is the insertion in the table above. The
+figures come from the same hand-off as the tap report
+(``make clock-excerpt``), and the chip integration document gives them
+with the rest of the boundary.

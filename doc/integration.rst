@@ -1,0 +1,254 @@
+Woodpecker-CE convolver slice: chip integration
+===============================================
+
+The convolver slice is a hard block of 241.596 x 296.73 um that the
+emulator chip places eight times. It has one clock, ``clk`` at 1.0 GHz,
+one asynchronous reset, two input streams on its west edge, two output
+streams on its east edge and 44 scan chains whose pins line its north
+edge. Inside, four tap engines and the fading partition are hardened
+blocks of their own, and the top's logic sits in the channels between
+them. The block routes on M1 to M7. M8 and M9 carry its supply mesh,
+which the chip's bumps feed directly.
+
+This document is what the chip team needs at the slice's boundary. The
+behaviour at the ports is in the interface specification, and the
+reasons behind the figures are in the floorplan, clock tree and port
+budget documents.
+
+Views
+-----
+
+``make handoff`` writes every view from the final layouts into
+``build/handoff``, one folder a level (``slice``, ``engine``,
+``fading``), with a ``MANIFEST`` that lists each file with its level,
+corner or mode, checksum, and the commit and run that made it. The chip
+needs the slice's own views. The partitions' views are there for a chip
+team that wants to time the slice flat.
+
+==========================================  ===================================================
+file (``build/handoff/slice/``)             content
+==========================================  ===================================================
+``convolver_slice.gds``                     layout, both partitions' GDS merged in
+``convolver_slice.lef``                     abstract: outline, pins, obstructions on M1 to M9
+``convolver_slice.ss.lib``, ``.ff.lib``     timing model at SS and FF
+``convolver_slice.v``                       netlist, partitions as cells
+``convolver_slice.ss.spef``, ``.ff.spef``   parasitics of the top's own nets
+``convolver_slice.func.ss.sdc`` and so on   constraints of each mode (func, shift) at SS and FF
+``convolver_slice.pins.txt``                every pin with edge, layer and place
+``convolver_slice.supply.txt``              the supply straps of each rail and layer
+``convolver_slice.scan_chains.txt``         the 44 chains, traced through the layout
+``convolver_slice.taps.txt``                clock arrival at the partitions' taps
+==========================================  ===================================================
+
+Each Liberty view was written with one corner loaded and from
+constraints without a driving cell on the clock, so the FF view carries
+the fast clock-to-output and each arc leaves the driver to the chip. The
+kit has one set of extraction rules, so the SS and FF parasitics are the
+same extraction.
+
+The SDC files stand alone. They hold numbers only and source nothing,
+because our constraints count the port budgets from the mean clock
+arrival at the slice's registers through a procedure of our sign-off
+tools. ``make handoff`` resolves that procedure on the final layout: each
+budget is counted from the clock arrival of the register nearest the
+mean, late for input setup and output hold and early for input hold and
+output setup. A second session reads each written file back and compares
+every port's slack with the original constraints. No port gains slack.
+Outputs lose up to 41 ps at SS and 32 ps at FF, the credit for the clock
+path they share with that register, which a timer without the register
+can't give. Every port keeps a positive slack.
+
+Pins
+----
+
+All pins are on the die's edge, at least 2 um apart and 12 um clear of
+the corners, on the tracks of their layer.
+
+=====  =====  ====  ========  ===================  =================================================
+edge   layer  pins  pitch     span along the edge  ports
+=====  =====  ====  ========  ===================  =================================================
+west   M4     70    2.016 um  y = 108.8 to 247.9   ``s_axis_in0_*`` (36), ``s_axis_in1_*`` (34)
+east   M4     66    2.016 um  y = 110.8 to 241.8   ``m_axis_out0_*`` (33), ``m_axis_out1_*`` (33)
+north  M5     90    2.016 um  x = 12.0 to 227.7    ``rst_n``, ``scan_en``, ``scan_in[43:0]``,
+                                                   ``scan_out[43:0]``
+south  M5     1               x = 120.780          ``clk``
+=====  =====  ====  ========  ===================  =================================================
+
+Pin shapes are 84 x 24 nm on M4 and 24 x 84 nm on M5, and the clock pin
+is 24 x 240 nm. ``build/handoff/slice/convolver_slice.pins.txt`` gives
+every pin's place.
+
+Clock
+-----
+
+``clk`` enters at the middle of the south edge and drives an H-tree to
+the partitions' clock gates and a tree of the top's own registers,
+balanced to the partitions' mean register arrival (Clock tree document).
+The registers behind every port are the top's own, so the slice's
+insertion delay is their mean arrival, from which all port budgets
+count:
+
+======  ==================  =================  ==========================
+corner  mean arrival (ps)   the top's          Liberty clock tree path,
+                            registers (ps)     at a 10 ps slew (ps)
+======  ==================  =================  ==========================
+SS      361.0               350.6 to 386.9     330.5 to 387.7
+FF      210.6               199.9 to 243.1     187.8 to 246.4
+======  ==================  =================  ==========================
+
+Over the corners the insertion runs from 210.6 ps (FF) to 361.0 ps (SS).
+All eight slices are the same layout, so they see the same insertion at
+each corner. The chip's tree balances them by delivering the same arrival
+to every slice's ``clk`` pin. Figures are from the final layouts rebuilt
+at commit ``1de54fd`` and their hand-off of 2026-12-20 20:44 UTC
+(``make clock-excerpt``).
+
+Port budgets
+------------
+
+Budgets count from the slice's mean register arrival above, as in the
+interface specification. Resolved against the clock at the ``clk`` pin,
+as the hand-off SDC writes them, they become:
+
+==================================  =======================  ==============  ==============
+ports                               budget                   SS max, min     FF max, min
+==================================  =======================  ==============  ==============
+``s_axis_*`` inputs                 400 ps after the mean    791.1, 730.9    627.8, 593.5
+``tready`` and ``m_axis_*``         500 ps before, 0 after   169.1, -391.1   306.5, -227.8
+``scan_in``, ``scan_en``            30% of the period after  691.1, 330.9    527.8, 193.5
+``scan_out``                        30% before, 0 after      -30.9, -391.1   106.5, -227.8
+``rst_n``                           1,000 ps from the pin    1,000           1,000
+==================================  =======================  ==============  ==============
+
+The scan figures are those of functional mode. In shift mode the scan
+budgets scale with the 10 ns period (an input delay of 3,391.1 ps at SS,
+for example). The reference register's clock arrives at 330.9 to 391.1 ps
+at SS and 193.5 to 227.8 ps at FF, early to late, which is why the
+resolved numbers stand 17 to 30 ps off the mean. Every input is driven by
+a BUFx4 of the kit in our constraints, and every output carries 10 fF.
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low, on the north edge. It clears a
+two-flop synchronizer at once and lowers both ``tready`` outputs in the
+same cycle, so it has no input delay. It is held instead to 1,000 ps from
+the pin (``set_max_delay -ignore_clock_latency``), with no hold check,
+since its release is resynchronized. Both ``tready`` outputs rise at the
+fourth rising edge of ``clk`` with ``rst_n`` high, once every partition has
+left reset. The two synchronizer flops are the only flops off the scan
+chains.
+
+Scan
+----
+
+The slice has 44 scan chains, each from ``scan_in[k]`` to ``scan_out[k]``
+on the north edge. Every scan flop is an SDFH, which inverts from its scan
+input to its output, so a chain of odd length inverts the data it shifts.
+
+========  ===================  ==========================  ================
+chains    level                length (flops)              inverting
+========  ===================  ==========================  ================
+0 to 3    the top's own        294 each                    none
+4 to 11   ``u_fading``         403 (chain 4), 404          chain 4
+12 to 43  ``u_engine_0`` to    294 (even chains), 295      the odd chains
+          ``_3``, 8 each       (odd chains)
+========  ===================  ==========================  ================
+
+That is 13,831 flops, and the longest chain needs 404 shift cycles, about
+4.0 us at the 100 MHz shift clock. ``convolver_slice.scan_chains.txt``
+lists each chain's flops in shift order, traced from pin to pin through
+the final layout.
+
+``scan_en`` is high for shift and low for capture. It also drives the test
+enable of every partition's clock gate, so all partitions' clocks run
+while it is high. The SDC holds it constant in each mode (0 in func, 1 in
+shift), so its own change is timed in neither mode. The layout gave its
+buffer tree ten functional cycles, and the chip must let it settle for one
+whole shift period (10 ns) before the next capture edge.
+
+Supply
+------
+
+The slice takes VDD and VSS from bumps on M9. Its mesh is laid for a
+bump grid of 30 um in x and y, eight columns by ten rows, with VDD and VSS
+in alternate columns: VSS at x = 16.08 + 60j um, VDD at x = 46.08 + 60j um,
+rows at y = 13.365 + 30i um (i = 0 to 9, j = 0 to 3), 40 bumps a rail.
+Each bump is a 16 um pad over three M9 straps of its own rail.
+
+==========  ======  =====  =========  =====  ===============================
+rail        layer   width  pitch      count  first strap's centre
+==========  ======  =====  =========  =====  ===============================
+VDD, VSS    M9      2 um   6.666 um   36     x = 5.881 (VDD), 2.548 (VSS)
+VDD, VSS    M8      2 um   12 um      24/25  y = 10.080 (VDD), 4.080 (VSS)
+VDD, VSS    M5      0.12   5.4 um     45     x = 2.472 (VDD), 2.280 (VSS)
+            M1, M2  0.018  0.54 um    546    the rows' rails
+==========  ======  =====  =========  =====  ===============================
+
+The partitions take their supply through their own M5 straps (0.12 um,
+5.4 um apart for each rail), which the mesh reaches by via stacks from M8.
+The strap figures are read from the layout by ``make handoff``
+(``convolver_slice.supply.txt``). The supply mesh of the slice and of the
+partitions is still being reworked, with finer M5 straps in the
+partitions and more M6 and M8 straps at the top, so these figures must be
+taken again from the final hand-off.
+
+On sign-off's workload the slice draws 160.3 mW, 229 mA on each rail at
+0.7 V, or about 5.7 mA a bump when the 40 bumps of a rail share it
+evenly. The four engines take 146 mW of it. The mesh is sized for 220 mW.
+The slice's static drop limit is 3% of each rail (21 mV), shared as 2.4%
+(16.8 mV) for the top and 0.6% (4.2 mV) for each partition. The
+partitions' own runs read 0.43% (engine) and 0.24% (fading). The top's
+own cells see 1.24%, but sign-off's analysis finds 4.74% on VDD and 5.60%
+on VSS at the engines' pins, so the drop is still open (Slice sign-off
+record).
+
+Estimates
+---------
+
+The SRAMs inside the partitions (``fakeregfile_128x64``,
+``fakeram7_128x64`` and ``fakeram7_256x32``) have typical views only.
+Every path through them is timed from those views with a 10% derate at
+both corners, and their power is 1.5 mW each with 1.345 pJ a clock edge.
+So these rest on estimates:
+
+* the partitions' internal timing, and the partitions' Liberty views only
+  as far as they were closed against it (their port arcs end at
+  registers, never at an SRAM);
+* the supply drop and power figures, which count the SRAMs' estimated
+  current;
+* the SRAMs' layout. Their GDS cells are empty, and the merged GDS holds
+  only their abstracts' outlines, so nothing inside them was checked.
+
+Sign-off
+--------
+
+The slice's last whole sign-off run ended open with 28 checks passed, on
+the drop and on the engine's own run, whose mutant score is short of the
+bench's limit (Slice sign-off record). The fading partition's run passed,
+and the engine's passed every layout and timing check. What sign-off
+checked, and where it stopped:
+
+=====================  ============================================================
+check                  what it covered
+=====================  ============================================================
+timing                 both modes at SS and FF, with the partitions as their
+                       Liberty views. Flat timing across the levels is ours
+                       (``make flat-slice``, Clock tree document)
+DRC                    the kit's deck on 150 of the die's 750 windows, and the
+                       router's own check over the whole die
+LVS                    the kit has no LVS deck: metal and vias traced to the
+                       cells' pins, no devices extracted, and the partitions not
+                       traced inside at the slice's level
+antenna                not applicable, the kit has no antenna rules
+equivalence, RTL       functional mode only (``scan_en`` low) and scan outputs not
+                       compared. The RTL check rests 24 of 4,171 compare points
+                       on 20,000 random cycles
+power                  activity from a run without cell delays, so no glitch power
+crossings              functional mode only
+drop                   open, as above
+=====================  ============================================================
+
+The scan chains are not traced by sign-off. Our hand-off traces them
+through the layout, and ``make check-LEVEL`` follows them on the placed
+partitions.

@@ -169,8 +169,8 @@ Insertion at the slice's clock pin
 
 The chip feeds eight slices from its own tree and balances them at their
 ``clk`` pins, so what it needs of the slice is the insertion behind that
-pin. Every port of the slice is held by one of the top's own registers,
-and the port budgets count from those registers' mean arrival. That mean
+pin. Every functional port of the slice is held by one of the top's own
+registers, and the port budgets count from those registers' mean arrival. That mean
 is the slice's insertion delay: 361.0 ps at SS and 210.6 ps at FF, a
 range of 150.4 ps over the corners. The top's registers spread around it
 from 350.6 to 386.9 ps at SS and from 199.9 to 243.1 ps at FF, and the

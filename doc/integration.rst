@@ -29,7 +29,8 @@ team that wants to time the slice flat.
 file (``build/handoff/slice/``)             content
 ==========================================  ===================================================
 ``convolver_slice.gds``                     layout, both partitions' GDS merged in
-``convolver_slice.lef``                     abstract: outline, pins, obstructions on M1 to M9
+``convolver_slice.lef``                     abstract: outline, pins, obstructions on M1 to M9,
+                                            VDD and VSS as their M9 straps
 ``convolver_slice.ss.lib``, ``.ff.lib``     timing model at SS and FF
 ``convolver_slice.v``                       netlist, partitions as cells
 ``convolver_slice.ss.spef``, ``.ff.spef``   parasitics of the top's own nets
@@ -41,8 +42,8 @@ file (``build/handoff/slice/``)             content
 ==========================================  ===================================================
 
 Each Liberty view was written with one corner loaded and from
-constraints without a driving cell on the clock, so the FF view carries
-the fast clock-to-output and each arc leaves the driver to the chip. The
+constraints without driving cells, so the FF view carries the fast
+clock-to-output and no arc counts a driver that the chip doesn't have. The
 kit has one set of extraction rules, so the SS and FF parasitics are the
 same extraction.
 
@@ -84,9 +85,10 @@ Clock
 ``clk`` enters at the middle of the south edge and drives an H-tree to
 the partitions' clock gates and a tree of the top's own registers,
 balanced to the partitions' mean register arrival (Clock tree document).
-The registers behind every port are the top's own, so the slice's
-insertion delay is their mean arrival, from which all port budgets
-count:
+The registers behind every functional port are the top's own, so the
+slice's insertion delay is their mean arrival, from which all port
+budgets count. The scan ports of chains 4 to 43 lead straight to the
+partitions' chains, whose registers arrive within 11 ps of that mean.
 
 ======  ==================  =================  ==========================
 corner  mean arrival (ps)   the top's          Liberty clock tree path,
@@ -164,8 +166,9 @@ the final layout.
 enable of every partition's clock gate, so all partitions' clocks run
 while it is high. The SDC holds it constant in each mode (0 in func, 1 in
 shift), so its own change is timed in neither mode. The layout gave its
-buffer tree ten functional cycles, and the chip must let it settle for one
-whole shift period (10 ns) before the next capture edge.
+buffer tree ten functional cycles, and the chip must let each change of
+``scan_en`` settle for one whole shift period (10 ns) before the clock
+edge that must see it.
 
 Supply
 ------
@@ -212,13 +215,14 @@ Every path through them is timed from those views with a 10% derate at
 both corners, and their power is 1.5 mW each with 1.345 pJ a clock edge.
 So these rest on estimates:
 
-* the partitions' internal timing, and the partitions' Liberty views only
-  as far as they were closed against it (their port arcs end at
-  registers, never at an SRAM);
+* the partitions' internal timing. Their Liberty views hold no SRAM
+  path, since every partition port ends at a register, but they come
+  from layouts closed against those estimates;
 * the supply drop and power figures, which count the SRAMs' estimated
   current;
-* the SRAMs' layout. Their GDS cells are empty, and the merged GDS holds
-  only their abstracts' outlines, so nothing inside them was checked.
+* the SRAMs' layout. Their GDS cells are empty, so the merged GDS holds
+  nothing of them but their placement, and nothing inside them was
+  checked.
 
 Sign-off
 --------

@@ -138,6 +138,9 @@ mode constraints and the SRAMs' 10% derate, and reports slack, insertion
 and skew over the clock pins of all 13,903 registers and SRAMs. It fails
 on negative slack and on a missing file. The kit has one set of
 extraction rules, so one parasitics file per level serves both corners.
+The figures below are from the layouts rebuilt at commit ``1de54fd``
+(``make flat-slice``, 2026-12-20 21:07 UTC), and they equal those of
+the layouts before the rebuild.
 
 =====  ======  =========  =========  =========  =========
 mode   corner  setup      hold       insertion  skew

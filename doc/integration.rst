@@ -199,7 +199,7 @@ taken again from the final hand-off.
 On sign-off's workload the slice draws 160.3 mW, 229 mA on each rail at
 0.7 V, or about 5.7 mA a bump when the 40 bumps of a rail share it
 evenly. The four engines take 146 mW of it. The mesh is sized for 220 mW.
-The slice's static drop limit is 3% of each rail (21 mV), shared as 2.4%
+The slice's static drop limit is 3% of each rail (21 mV), split into 2.4%
 (16.8 mV) for the top and 0.6% (4.2 mV) for each partition. The
 partitions' own runs read 0.43% (engine) and 0.24% (fading). The top's
 own cells see 1.24%, but sign-off's analysis finds 4.74% on VDD and 5.60%

@@ -98,8 +98,8 @@ and FF (the middle of early and late), the partitions' register arrival
 behind it, and the top's registers, and fails when the four engine taps
 spread over the specification's 15 ps (``TAP_SPREAD_LIMIT``). This is the
 report on the final layout, with extracted parasitics, from the layouts
-rebuilt at commit ``1de54fd`` and the hand-off run of 2026-12-20 20:44 UTC
-(``make handoff``, which keeps it as
+rebuilt at commit ``1de54fd`` and the hand-off run at commit ``eecde69``
+on 2026-12-20 at 21:23 UTC (``make handoff``, which keeps it as
 ``build/handoff/slice/convolver_slice.taps.txt``)::
 
     partition    gate                     view                  SS tap   SS regs    FF tap   FF regs

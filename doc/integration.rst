@@ -102,8 +102,8 @@ Over the corners the insertion runs from 210.6 ps (FF) to 361.0 ps (SS).
 All eight slices are the same layout, so they see the same insertion at
 each corner. The chip's tree balances them by delivering the same arrival
 to every slice's ``clk`` pin. Figures are from the final layouts rebuilt
-at commit ``1de54fd`` and their hand-off of 2026-12-20 20:44 UTC
-(``make clock-excerpt``).
+at commit ``1de54fd`` and their hand-off at commit ``eecde69`` on
+2026-12-20 at 21:23 UTC (``make clock-excerpt``).
 
 Port budgets
 ------------

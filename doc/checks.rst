@@ -69,6 +69,14 @@ utilization        the partitions' DEFs                 52% (engine) and 54% (fa
                                                         the floorplan check's 2 points
 channels           the slice's DEF and the              every channel between two partitions
                    partitions' LEF views                at most 12 um
+flat timing        the three final netlists and         setup and hold met in func and shift at
+                   parasitics, each mode's SDC          SS and FF, insertion at most 600 ps and
+                                                        skew at most 100 ps at every register
+                                                        and SRAM clock pin
+tap arrivals       the slice's final layout             the four engine taps within 15 ps of
+                                                        each other at SS and FF
+hold buffers       each level's final layout            hold buffers under 8% of the level's
+                                                        cell area
 =================  ===================================  ========================================
 
 Scan shift (``check-scan-LEVEL``, ``scan_shift.py``)
@@ -140,6 +148,10 @@ SLVT share        every cell of the engine swapped    ``engine ... 100.0 over 25
                   to SLVT
 channels          ``u_engine_1`` moved 2 um east      ``u_engine_0 u_engine_1 along x 13.970 um over
                                                       12.0 um``
+flat timing       the slice SDC with 250 ps of        ``insertion 665.2 ps at slow over 600 ps``
+                  source latency added
+tap arrivals      the east end of the H-tree bar      ``engine taps spread ...``
+                  slowed down
 ================  ==================================  ==================================================
 
 While it was written, the scan check also failed on a true mismatch: the

@@ -110,8 +110,22 @@ check-floorplans: $(addprefix checks-layout-,$(CHECK_LEVELS))
 	python3 scripts/check_floorplan.py fading $(CHECKS)/fading/layout.def
 	python3 scripts/check_channels.py $(CHECKS)/slice/layout.def $(SLICE_VIEWS)/tap_engine.lef $(SLICE_VIEWS)/fading_generator.lef
 
+# Flat timing in both modes with the insertion and skew limits, the
+# engine taps' arrival spread, and the hold buffers' share, all on the
+# final layouts
+.PHONY: check-flat check-taps check-hold-share
+check-flat:
+	$(checks_make) flat-slice
+
+check-taps:
+	$(checks_make) taps-slice TAP_STAGE=6_final
+
+check-hold-share:
+	$(checks_make) hold-share-engine hold-share-fading hold-share-slice HOLD_STAGE=6_final
+
 # Every check, each to its own log, and a summary
-OWN_CHECKS := check-scan-engine check-scan-fading check-scan-slice check-reset-x check-power check-slvt check-floorplans
+OWN_CHECKS := check-scan-engine check-scan-fading check-scan-slice check-reset-x check-power check-slvt check-floorplans \
+	check-flat check-taps check-hold-share
 SUMMARY := $(CHECKS)/summary.txt
 run_step = { $(2) > $(CHECKS)/logs/$(1).log 2>&1 && echo "pass  $(1)" || echo "FAIL  $(1)   ($(CHECKS)/logs/$(1).log)"; } | tee -a $(SUMMARY)
 
@@ -145,6 +159,10 @@ checks-faults: $(addprefix checks-layout-,$(CHECK_LEVELS))
 		cp $(POWER)/workload.annotation $(CHECKS)/faults/power/$$run.annotation; \
 	done
 	@$(call expect_failure,power_idle_as_workload,python3 scripts/idle_power.py $(CHECKS)/faults/power,is over 15%)
+	mkdir -p $(CHECKS)/faults/sdc && cp constraints/slice*.sdc $(CHECKS)/faults/sdc/
+	echo "set_clock_latency -source 250 [get_clocks clk]" >> $(CHECKS)/faults/sdc/slice.sdc
+	@$(call expect_failure,flat_late_clock,$(checks_make) flat-slice FLAT_SDC_DIR=$(CHECKS)/faults/sdc FLAT_DIR=$(CHECKS)/faults/flat,over 600 ps)
+	@$(call expect_failure,taps_slow_bar,$(checks_make) taps-slice TAP_STAGE=6_final TAP_FAULT=htree_east,spread)
 
 # Every level to GDS, sign-off of each, then our own checks
 SIGNOFF_LAYOUT_TARGETS ?= finish-engine finish-fading views-slice final-slice

@@ -110,6 +110,12 @@ foreach corner $corners {
     if {$setup < 0} {
         lappend faults [format "setup %.1f ps at %s" $setup $corner]
     }
+    if {$insertion > $::env(FLAT_INSERTION_LIMIT)} {
+        lappend faults [format "insertion %.1f ps at %s over %s ps" $insertion $corner $::env(FLAT_INSERTION_LIMIT)]
+    }
+    if {$skew > $::env(FLAT_SKEW_LIMIT)} {
+        lappend faults [format "skew %.1f ps at %s over %s ps" $skew $corner $::env(FLAT_SKEW_LIMIT)]
+    }
     if {$hold < 0} {
         lappend faults [format "hold %.1f ps at %s" $hold $corner]
     }

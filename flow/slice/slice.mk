@@ -112,20 +112,26 @@ flat_cell_libs = $(foreach vt,R L SL,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz) \
 	$(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
 
+FLAT_SDC_DIR ?= constraints
+FLAT_DIR ?= build/slice/flat
+FLAT_INSERTION_LIMIT := 600
+FLAT_SKEW_LIMIT := 100
+
 flat-slice:
-	mkdir -p build/slice/flat
+	mkdir -p $(FLAT_DIR)
 	for mode in func shift; do \
-		FLAT_MODE=$$mode FLAT_TOP=convolver_slice FLAT_SDC=constraints/slice_$$mode.sdc \
+		FLAT_MODE=$$mode FLAT_TOP=convolver_slice FLAT_SDC=$(FLAT_SDC_DIR)/slice_$$mode.sdc \
+		FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
 		FLAT_GATES_FREE=$$([ $$mode = shift ] && echo 1 || echo 0) \
 		FLAT_NETLISTS="$(foreach level,slice engine fading,$(call flat_results,$(level))/6_final.v)" \
 		FLAT_PARASITICS=". $(call flat_results,slice)/6_final.spef \
 			$(foreach index,0 1 2 3,u_engine_$(index) $(call flat_results,engine)/6_final.spef) \
 			u_fading $(call flat_results,fading)/6_final.spef" \
 		FLAT_LIBS_slow="$(call flat_cell_libs,SS)" FLAT_LIBS_fast="$(call flat_cell_libs,FF)" \
-		FLAT_REPORT=build/slice/flat/$$mode.rpt \
+		FLAT_REPORT=$(FLAT_DIR)/$$mode.rpt \
 		sta -no_splash -threads $(SLICE_THREADS) -exit flow/scripts/slice_flat_timing.tcl \
-			> build/slice/flat/$$mode.log 2>&1 || { tail -3 build/slice/flat/$$mode.log; exit 1; }; \
-		cat build/slice/flat/$$mode.rpt; \
+			> $(FLAT_DIR)/$$mode.log 2>&1 || { tail -3 $(FLAT_DIR)/$$mode.log; exit 1; }; \
+		cat $(FLAT_DIR)/$$mode.rpt; \
 	done
 
 # Hold buffers' share of the top's own cell area

@@ -361,8 +361,8 @@ def drift(fine=True):
         stim.tap_control(tap, 1, tap % 2)
     stim.flush()
 
-    x0 = add(tone(2300, 0.24, 9000), noise(2300, 1500, 51))
-    x1 = add(tone(2300, -0.17, 9000), noise(2300, 1500, 52))
+    x0 = add(tone(2330, 0.24, 9000), noise(2330, 1500, 51))
+    x1 = add(tone(2330, -0.17, 9000), noise(2330, 1500, 52))
     stim.samples(x0[:300], x1[:300])
 
     # Delay rewrite with its data beat in the last spare cycle of a frame
@@ -431,12 +431,13 @@ def drift(fine=True):
     stim.samples(x0[2152:2159], x1[2152:2159])
     frame(stim, x0[2159], x1[2159], packet_beats(3, 0x101, [300 << 7 | 5]) + [None])
     stim.samples(x0[2160:2170], x1[2160:2170])
-    rewrite = (start + 3, start + 11)
+    stim.rewrite_frames = (start + 3, start + 11)
 
     # Engines 0, 2 and 3 change input, and their histories start again.
     # Engine 1 is written its own select, which restarts nothing. Then a
     # select that would restart engine 3 is replaced late in the next frame
-    # by the one in effect, and later engines 0, 2 and 3 change back.
+    # by the one in effect, engines 0, 2 and 3 change back, and last of all
+    # engine 1 changes input too.
     stim.input_select(0b0111)
     stim.samples(x0[2170:2210], x1[2170:2210])
     frame(stim, x0[2210], x1[2210], packet_beats(TOP, 0x000, [0b1111]) + [None])
@@ -444,7 +445,8 @@ def drift(fine=True):
     stim.samples(x0[2212:2240], x1[2212:2240])
     stim.input_select(0b1010)
     stim.samples(x0[2240:2290], x1[2240:2290])
-    stim.marks["rewrite"] = rewrite
+    stim.input_select(0b1000)
+    stim.samples(x0[2290:2320], x1[2290:2320])
     return stim
 
 
@@ -878,7 +880,7 @@ RUNS = {
 }
 
 
-def check_runs(name, model):
+def check_runs(name, stim, model):
     """Conditions that the runs were built for, which a change of stimulus could lose."""
     if name == "reload":
         packed = [coefficients.pack(row) for row in NEW_TABLE]
@@ -896,15 +898,13 @@ def check_runs(name, model):
         assert frames[320].taps[3].gain == points[256][3] != frames[319].taps[3].gain
     if name == "drift":
         frames = {frame.number: frame for frame in model.frames if frame.taps is not None}
-        first, landing = RUN_MARKS["drift"]["rewrite"]
+        first, landing = stim.rewrite_frames
         assert [frames[first + k].taps[12].phase for k in range(8)] == list(range(120, 128))
         assert (frames[landing].taps[12].delay, frames[landing].taps[12].phase) == (300, 5)
         assert (frames[landing + 1].taps[12].delay, frames[landing + 1].taps[12].phase) == (300, 6)
         coarse = stimulus.run(drift(fine=False), detail=False)
         assert [beat.out0 for beat in coarse.beats] != [beat.out0 for beat in model.beats]
 
-
-RUN_MARKS = {}
 
 
 def impulse_beats(lines):
@@ -921,7 +921,6 @@ def main():
 
     for name in options.runs or RUNS:
         stim = RUNS[name]()
-        RUN_MARKS[name] = dict(stim.marks)
         impulses = impulse_beats(stim.lines)
         assert len(impulses) <= 1, "%s: the impulse word appears more than once" % name
         model = stimulus.write_case(stim, name, options.directory, "python3 tests/gen_cases.py")
@@ -929,7 +928,7 @@ def main():
         print("%-13s %6d edges %5d frames %5d beats %4d writes" % (name, len(stim.lines), frames,
                                                                  len(model.beats), len(model.writes)))
         detailed = stimulus.run(stim, detail=True)
-        check_runs(name, detailed)
+        check_runs(name, stim, detailed)
         if options.trace:
             os.makedirs(options.trace, exist_ok=True)
             with open(os.path.join(options.trace, name + ".trace"), "w") as stream:

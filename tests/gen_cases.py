@@ -325,11 +325,11 @@ def frames_since_reset(stim):
     return count
 
 
-# RATE_FINE of taps 8, 12, 13 and 15 in the drift run
-FINE_RATES = {8: 0x1FF, 12: 0x0A7, 13: 0x155, 15: 0x001}
+# RATE_FINE of eight taps in the drift run
+FINE_RATES = {0: 0x0F3, 1: 0x1C5, 2: 0x07B, 3: 0x12E, 8: 0x1FF, 12: 0x0A7, 13: 0x155, 15: 0x001}
 
 
-def drift(fine=True):
+def drift(coarse=()):
     stim = Stimulus(TAPS).reset()
     for engine in range(4):
         stim.coefficient_table(engine)
@@ -356,7 +356,7 @@ def drift(fine=True):
         if delay is not None:
             stim.tap_delay(tap, delay, phase)
         stim.tap_rate(tap, rate)
-        if fine and tap in FINE_RATES:
+        if tap in FINE_RATES and tap not in coarse:
             stim.tap_rate_fine(tap, FINE_RATES[tap])
         stim.tap_control(tap, 1, tap % 2)
     stim.flush()
@@ -902,8 +902,11 @@ def check_runs(name, stim, model):
         assert [frames[first + k].taps[12].phase for k in range(8)] == list(range(120, 128))
         assert (frames[landing].taps[12].delay, frames[landing].taps[12].phase) == (300, 5)
         assert (frames[landing + 1].taps[12].delay, frames[landing + 1].taps[12].phase) == (300, 6)
-        coarse = stimulus.run(drift(fine=False), detail=False)
-        assert [beat.out0 for beat in coarse.beats] != [beat.out0 for beat in model.beats]
+        # Each tap's RATE_FINE must reach the outputs
+        beats = [(beat.out0, beat.out1) for beat in model.beats]
+        for tap in FINE_RATES:
+            coarse = stimulus.run(drift(coarse=[tap]), detail=False)
+            assert [(beat.out0, beat.out1) for beat in coarse.beats] != beats, tap
 
 
 

@@ -190,7 +190,11 @@ def latency():
     return stim
 
 
-def reset():
+# The filter coefficients left at zero after the last two resets of reset()
+LEFT_AFTER_RESET = (("b0", "a1", "b0", "a1"), ("a1", "a2", "a1", "b0"))
+
+
+def reset(kept=()):
     generator = random.Random(31)
     stim = Stimulus(TAPS).reset()
 
@@ -200,8 +204,8 @@ def reset():
     stim.sine_table()
     stim.state_words()
     stim.flush()
-    x0 = spread(600, 32, 6000)
-    x1 = spread(600, 33, 6000)
+    x0 = spread(1000, 32, 6000)
+    x1 = spread(1000, 33, 6000)
     frames_with(stim, x0[:12], x1[:12], packet_beats(0, 0x100, [1, 0, 0, 0, 3]))
     frame(stim, x0[12], x1[12], [packet_beats(1, 0x104, [3, 1 << 7])[0], None, None])
     stim.line(rst_n=0, in0_valid=1, in0_user=1, in0_data=3)
@@ -269,6 +273,29 @@ def reset():
         stim.tap_delay(tap, generator.randint(0, 40), generator.randint(0, 127))
         stim.tap_control(tap, 1, tap % 2)
     stim.samples(x0[350:480], x1[350:480])
+
+    # Two more resets, after each of which every filter has one
+    # coefficient left at its reset value of zero. Across the three resets
+    # each b0 and a1 is left once, so a coefficient that keeps its old value
+    # shows in the scatter. Each reset comes after the points of its segment
+    # are done, since a reset in mid-segment would leave the filter state of
+    # only some taps updated.
+    stim.doppler_filter(1, *DOPPLER[1])
+    stim.samples(x0[480:592], x1[480:592])
+    start = 592
+    for stage, left in enumerate(LEFT_AFTER_RESET):
+        stim.reset()
+        for number, values in enumerate(DOPPLER):
+            for register, value in enumerate(values):
+                if ("b0", "a1", "a2")[register] != left[number] or (stage, number) in kept:
+                    stim.write(FADING, 0x010 + 4 * number + register, value & 0xFFFF)
+        for tap in range(16):
+            stim.tap_fading(tap, filter=tap % 4, scatter=14000, los_amp=3000)
+            stim.tap_delay(tap, tap, 0)
+            stim.tap_control(tap, 1, tap % 2)
+        stim.fading_run(1)
+        stim.samples(x0[start:start + 190], x1[start:start + 190])
+        start += 190
     return stim
 
 
@@ -890,6 +917,13 @@ def check_runs(name, stim, model):
         dropped = [write for write in model.writes if "dropped" in write.outcome]
         assert [write.outcome for write in dropped] == ["COEF word 0 dropped, a tap is enabled",
                                                         "COEF word 1 dropped, a tap is enabled"]
+    if name == "reset":
+        # A coefficient left at zero must change the outputs if it kept its value
+        beats = [(beat.out0, beat.out1) for beat in model.beats]
+        for stage, left in enumerate(LEFT_AFTER_RESET):
+            for number in range(4):
+                kept = stimulus.run(reset(kept=[(stage, number)]), detail=False)
+                assert [(beat.out0, beat.out1) for beat in kept.beats] != beats, (stage, number)
     if name == "parking":
         assert model.coefficients[0][5] == designed_word(5) and model.coefficients[0][6] == designed_word(90)
         frames = {frame.number: frame for frame in model.frames}

@@ -1,5 +1,7 @@
 # Partition placement and logic regions of the slice
 
+source [file join [file dirname [info script]] block_placement.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -10,14 +12,8 @@ set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
 # the top's tracks have the same offset from the die's origin. A
 # partition's origin is therefore snapped to a whole number of pitches,
 # and along a mirrored axis to 2 * offset - size plus whole pitches.
-set track [[ord::get_db_tech] findLayer M4]
-set pitch [$track getPitch]
+set pitch [[[ord::get_db_tech] findLayer M4] getPitch]
 set offset [expr {round(0.012 * $dbu)}]
-
-proc snap {value base direction} {
-    global pitch
-    expr {$base + $pitch * int([tcl::mathfunc::$direction [expr {($value - $base) / double($pitch)}]])}
-}
 
 proc partition {name} {
     set inst [[ord::get_db_block] findInst $name]
@@ -25,15 +21,6 @@ proc partition {name} {
         error "no partition $name"
     }
     return $inst
-}
-
-proc place_partition {inst x y orient} {
-    global dbu
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
-    puts [format "Partition %s %s at (%.3f %.3f)" [$inst getName] $orient \
-        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
 set engines [lmap index {0 1 2 3} { partition u_engine_$index }]
@@ -45,24 +32,24 @@ set fading_height [[$fading getMaster] getHeight]
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
 
 # Fading partition, centred on the clock entry at the middle of the south edge
-set fading_x [snap [expr {$middle - $fading_width / 2}] 0 round]
-set fading_y [snap [expr {[$core yMin] + round($::env(FADING_OFFSET) * $dbu)}] 0 ceil]
-place_partition $fading $fading_x $fading_y R0
+set fading_x [snap [expr {$middle - $fading_width / 2}] 0 $pitch round]
+set fading_y [snap [expr {[$core yMin] + round($::env(FADING_OFFSET) * $dbu)}] 0 $pitch ceil]
+place_block $fading $fading_x $fading_y R0
 
 # Engine columns either side of a channel over the clock entry. Every
 # snap moves a partition towards its neighbour, so no channel grows.
-set west_x [snap [expr {$middle - $channel / 2 - $engine_width}] 0 ceil]
-set east_x [snap [expr {$middle + $channel / 2}] 0 floor]
+set west_x [snap [expr {$middle - $channel / 2 - $engine_width}] 0 $pitch ceil]
+set east_x [snap [expr {$middle + $channel / 2}] 0 $pitch floor]
 
 # South row mirrored (MX), so its clock and gain pins face the channel
 # between the rows like the north row's
 set south_base [expr {2 * $offset - $engine_height}]
-set south_y [snap [expr {$fading_y + $fading_height + $channel}] $south_base floor]
-set north_y [snap [expr {$south_y + $engine_height + $channel}] 0 floor]
-place_partition [lindex $engines 0] $west_x $north_y R0
-place_partition [lindex $engines 1] $east_x $north_y R0
-place_partition [lindex $engines 2] $west_x $south_y MX
-place_partition [lindex $engines 3] $east_x $south_y MX
+set south_y [snap [expr {$fading_y + $fading_height + $channel}] $south_base $pitch floor]
+set north_y [snap [expr {$south_y + $engine_height + $channel}] 0 $pitch floor]
+place_block [lindex $engines 0] $west_x $north_y R0
+place_block [lindex $engines 1] $east_x $north_y R0
+place_block [lindex $engines 2] $west_x $south_y MX
+place_block [lindex $engines 3] $east_x $south_y MX
 
 if {$west_x < [$core xMin] || $east_x + $engine_width > [$core xMax] || $north_y + $engine_height > [$core yMax]} {
     error "the partitions do not fit the core"

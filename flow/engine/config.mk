@@ -13,7 +13,10 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/engine_macros.tcl
 export BANK_CHANNEL = 7.0
 export MACRO_GAP = 8.0
 export MACRO_ROWS_HALO_X = 2.0
-export MACRO_ROWS_HALO_Y = 4.0
+# The banks' read and write data run along the band under the bank row to
+# the window logic in the middle: 7 um of it stays free of cells (run
+# record Routing overflow)
+export MACRO_ROWS_HALO_Y = 7.0
 export TAP_ROW_MIN = 14
 
 # Pins
@@ -25,8 +28,10 @@ export PIN_EAST = result_* scan_out*
 export PIN_EAST_RANGE = 2 64
 export PIN_SOUTH = gain_*
 
-# Placement
+# Placement: a free site either side of every legalized cell leaves the
+# window logic's pins room under the bank row
 export PLACE_DENSITY = 0.60
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # Clock tree: timing is repaired behind the tree, once the port budgets can
 # count from its mean arrival

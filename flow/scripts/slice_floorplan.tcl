@@ -100,8 +100,13 @@ foreach partition [concat $engines [list $fading]] {
 # The ingress registers go to the west strip and the pocket left of the
 # fading partition, the crossbar and output registers to the east strip and
 # the pocket right of it. Synthesis flattens the top but keeps each
-# register's module path in its name, which finds them; their gates follow
-# them in placement.
+# register's module path in its name, which finds them.
+#
+# The gates ahead of these registers join them, back to the previous
+# register, port or partition pin. Left free, the ingress gates filled the
+# west end of the channel between the engine rows while their registers
+# stayed in the strip, and some 550 of their nets crossed the channel's
+# mouth, where the buses to the east column enter it.
 set regions [dict create \
     ingress [list {u_ingress.* u_config.*} \
         [list [$core xMin] [$core yMin] [expr {$west_x - $halo}] [$core yMax]] \
@@ -129,5 +134,31 @@ dict for {name entry} $regions {
             }
         }
     }
-    puts "Region $name: $count registers"
+
+    set gates 0
+    set front [$group getInsts]
+    set seen [dict create]
+    while {[llength $front]} {
+        set next {}
+        foreach inst $front {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} continue
+                set source [$driver getInst]
+                if {[dict exists $seen [$source getName]]} continue
+                dict set seen [$source getName] 1
+                set master [$source getMaster]
+                if {[$master isBlock] || [$master isSequential] || [$source getGroup] ne "NULL"
+                    || [$source getPlacementStatus] eq "FIRM"} continue
+                $group addInst $source
+                incr gates
+                lappend next $source
+            }
+        }
+        set front $next
+    }
+    puts "Region $name: $count registers, $gates gates"
 }

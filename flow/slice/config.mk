@@ -64,13 +64,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/slice_cts.tcl
 export SLICE_SDC := $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+# Repairs keep the buffers they find. With the strips' logic kept together,
+# setup repair took out the buffers of eight input ports, which sign-off
+# requires (run record Routing overflow).
+export SKIP_BUFFER_REMOVAL = 1
 # The specification's limit on the four engine taps' spread (ps)
 export TAP_SPREAD_LIMIT = 15
-
-# Global route
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/slice_grt.tcl
-export SLICE_LOWER_ADJUSTMENT = 0.15
-export SLICE_UPPER_ADJUSTMENT = 0.05
 
 # Final layout: the partitions' own GDS are merged into the slice's
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/slice_final.tcl

@@ -90,27 +90,35 @@ Logic regions
 
 Synthesis flattens the top but keeps each register's module path in its
 name. The floorplan script finds the registers by that name and puts them
-into two regions, and their gates follow them in placement:
+into two regions, together with the gates ahead of them, back to the
+previous register, port or partition pin:
 
-========  ====================================================  ====================================
-region    registers                                             area
-========  ====================================================  ====================================
-ingress   ``u_ingress.*``, ``u_config.*``                       west strip, pocket left of u_fading
-crossbar  ``u_crossbar.*``, ``u_output_0.*``, ``u_output_1.*``  east strip, pocket right of u_fading
-========  ====================================================  ====================================
+========  ====================================================  =====  =====  ====================================
+region    registers                                             count  gates  area
+========  ====================================================  =====  =====  ====================================
+ingress   ``u_ingress.*``, ``u_config.*``                       463    1,164  west strip, pocket left of u_fading
+crossbar  ``u_crossbar.*``, ``u_output_0.*``, ``u_output_1.*``  452    1,544  east strip, pocket right of u_fading
+========  ====================================================  =====  =====  ====================================
+
+The gates are in the regions because, left free, they filled both ends of
+the channel between the engine rows while their registers stayed in the
+strips. Some 550 of their nets then crossed the west mouth of that
+channel, where the buses to the other engine column enter it, and global
+routing overflowed there (run record Routing overflow). The strips' logic now
+spreads along the strips beside the port pins, and the crossbar also uses
+the lower part of its pocket.
 
 The gain link, the clock control and the reset registers are left free and
-settle in the channels near the partition pins they drive. In practice the
-placer keeps the ingress and crossbar registers in the strips, close to
-the port pins and the engines' edges, and the pockets stay nearly empty.
+settle in the channels near the partition pins they drive.
 
-The feed registers of u_engine_1 and u_engine_3 therefore stand in the
-west strip, and the result bus registers of u_engine_0 and u_engine_2 in
-the east strip, beside the slot sums. Those links cross the neighbouring
-engine on M6 and M7 (about 120 um and more), which the wire share of the
-partition budgets (400 ps) covers with room to spare. In exchange the slot
-sums and the output stages' accumulators, the top's tightest paths, see
-short wires.
+The feed registers of u_engine_1 and u_engine_3 stand in the west strip,
+and the result bus registers of u_engine_0 and u_engine_2 in the east
+strip, beside the slot sums. Those links cross the neighbouring engine on
+M6 and M7 (about 120 um and more), which the wire share of the partition
+budgets (400 ps) covers with room to spare. The top's tightest paths are
+now in the east strip, from the crossbar's frame delay registers to the
+output stages' accumulators, which spread along the strip with the output
+pins.
 
 Pins
 ----

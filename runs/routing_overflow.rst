@@ -37,13 +37,12 @@ middle of the bank row (x = 40 to 65 um, y = 55 to 64 um), and the read data
 of bank 0 at the west edge travel to cells at x = 58 um as do those of bank
 7 at the east edge. The 512 read data nets of the eight banks therefore
 converge along the band under the banks, and the top rows of the datapath
-there were 55 to 65% full. Two
-things make the band tighter still. Where a pair of M5 supply straps
-crosses a gcell, its via stacks down to the M2 rails leave 15 horizontal
-tracks against 20 elsewhere (x = 45.4 and 56.2 um, for instance). And a
-gcell at the bottom corner of a bank's pin edge lies partly under the
-bank, which blocks M3 there, so the nets that leave the channel down that
-edge have little more than the M5 tracks.
+there were 55 to 65% full. Two things make the band tighter still. Where a
+pair of M5 supply straps crosses a gcell, its via stacks down to the M2
+rails leave 15 horizontal tracks against 20 elsewhere (x = 45.4 and
+56.2 um, for instance). And a gcell at the bottom corner of a bank's pin
+edge lies partly under the bank, which blocks M3 there, so the nets that
+leave the channel down that edge have little more than the M5 tracks.
 
 Fix
 ~~~
@@ -121,9 +120,9 @@ while the strip stayed nearly empty more than 30 um from the mouth (under
 added 3,536 buffers on 3,428 nets, 903 of them in that spot, which took it
 to 198 um2 (71%, and 98% in the fullest 10 by 6 um bin). Almost all of
 these buffers come from the router's repair of nets into or over the
-partitions, which it sharpens against coupling, since the wires from the
-channel to the strip cross the engines' corners. No limit of sign-off asks
-for them. A scratch run without that repair added 3 buffers, but its first
+partitions, which it sharpens against coupling, and those in the
+channel's west end drive the strip's registers and gates or each other.
+No limit of sign-off asks for them. A scratch run without that repair added 3 buffers, but its first
 route already had 2 edges over at the mouth, so the buffers made the
 crowding worse rather than causing it. The crossbar's gates did the same at
 the channel's east end.

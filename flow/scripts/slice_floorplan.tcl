@@ -135,6 +135,7 @@ dict for {name entry} $regions {
         }
     }
 
+    # Gates back to the previous register, port or partition pin
     set gates 0
     set front [$group getInsts]
     set seen [dict create]

@@ -102,17 +102,18 @@ foreach partition [concat $engines [list $fading]] {
 # the pocket right of it. Synthesis flattens the top but keeps each
 # register's module path in its name, which finds them.
 #
-# The gates ahead of these registers join them, back to the previous
-# register, port or partition pin. Left free, the ingress gates filled the
-# west end of the channel between the engine rows while their registers
-# stayed in the strip, and some 550 of their nets crossed the channel's
-# mouth, where the buses to the east column enter it.
+# The placer keeps every cell outside a region's group out of the region.
+# The gates ahead of the registers therefore join them, back to the
+# previous register, port or partition pin, and each strip keeps a lane of
+# STRIP_LANE um along its inner edge outside the region for the clock, port
+# and repair buffers.
+set lane [expr {round($::env(STRIP_LANE) * $dbu)}]
 set regions [dict create \
     ingress [list {u_ingress.* u_config.*} \
-        [list [$core xMin] [$core yMin] [expr {$west_x - $halo}] [$core yMax]] \
+        [list [$core xMin] [$core yMin] [expr {$west_x - $halo - $lane}] [$core yMax]] \
         [list [$core xMin] [$core yMin] [expr {$fading_x - $halo}] [expr {$south_y - $halo}]]] \
     crossbar [list {u_crossbar.* u_output_0.* u_output_1.*} \
-        [list [expr {$east_x + $engine_width + $halo}] [$core yMin] [$core xMax] [$core yMax]] \
+        [list [expr {$east_x + $engine_width + $halo + $lane}] [$core yMin] [$core xMax] [$core yMax]] \
         [list [expr {$fading_x + $fading_width + $halo}] [$core yMin] [$core xMax] [expr {$south_y - $halo}]]]]
 
 dict for {name entry} $regions {

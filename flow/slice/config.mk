@@ -24,6 +24,8 @@ export MIN_CLK_ROUTING_LAYER = M6
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/slice_floorplan.tcl
 export CHANNEL_WIDTH = 12.0
 export FADING_OFFSET = 3.24
+# Free lane inside each strip, outside its logic region (um)
+export STRIP_LANE = 3.0
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export MACRO_PLACE_HALO = 1 1
@@ -64,10 +66,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/slice_cts.tcl
 export SLICE_SDC := $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
-# Repairs keep the buffers they find. With the strips' logic kept together,
-# setup repair took out the buffers of eight input ports, which sign-off
-# requires (run record Routing overflow).
-export SKIP_BUFFER_REMOVAL = 1
 # The specification's limit on the four engine taps' spread (ps)
 export TAP_SPREAD_LIMIT = 15
 

@@ -93,20 +93,23 @@ name. The floorplan script finds the registers by that name and puts them
 into two regions, together with the gates ahead of them, back to the
 previous register, port or partition pin:
 
-========  ====================================================  =====  =====  ====================================
+========  ====================================================  =====  =====  ==================================================
 region    registers                                             count  gates  area
-========  ====================================================  =====  =====  ====================================
-ingress   ``u_ingress.*``, ``u_config.*``                       463    1,164  west strip, pocket left of u_fading
-crossbar  ``u_crossbar.*``, ``u_output_0.*``, ``u_output_1.*``  452    1,544  east strip, pocket right of u_fading
-========  ====================================================  =====  =====  ====================================
+========  ====================================================  =====  =====  ==================================================
+ingress   ``u_ingress.*``, ``u_config.*``                       463    1,164  west strip less its lane, pocket left of u_fading
+crossbar  ``u_crossbar.*``, ``u_output_0.*``, ``u_output_1.*``  452    1,544  east strip less its lane, pocket right of u_fading
+========  ====================================================  =====  =====  ==================================================
 
-The gates are in the regions because, left free, they filled both ends of
-the channel between the engine rows while their registers stayed in the
-strips. Some 550 of their nets then crossed the west mouth of that
-channel, where the buses to the other engine column enter it, and global
-routing overflowed there (run record Routing overflow). The strips' logic now
-spreads along the strips beside the port pins, and the crossbar also uses
-the lower part of its pocket.
+The placer keeps every cell outside a region's group out of the region.
+The gates therefore belong to the regions, and each region stops 3 um
+short of the strip's inner edge, which leaves a lane along every strip for
+the cells that no group holds: the clock tree's leaf buffers, the port
+buffers and the buffers of the repairs. With the gates left out, they
+filled the west end of the channel between the engine rows and their nets
+to the registers crossed the channel's mouth, where global routing
+overflowed. With the whole strip in the region, the clock tree's leaf
+buffers stood far from their registers (run record Routing overflow).
+The strips' logic now spreads along the strips beside the port pins.
 
 The gain link, the clock control and the reset registers are left free and
 settle in the channels near the partition pins they drive.
@@ -115,10 +118,9 @@ The feed registers of u_engine_1 and u_engine_3 stand in the west strip,
 and the result bus registers of u_engine_0 and u_engine_2 in the east
 strip, beside the slot sums. Those links cross the neighbouring engine on
 M6 and M7 (about 120 um and more), which the wire share of the partition
-budgets (400 ps) covers with room to spare. The top's tightest paths are
-now in the east strip, from the crossbar's frame delay registers to the
-output stages' accumulators, which spread along the strip with the output
-pins.
+budgets (400 ps) covers with room to spare. In exchange the slot sums and
+the output stages' accumulators, the top's tightest paths, see short
+wires.
 
 Pins
 ----

@@ -62,8 +62,8 @@ slice    origins on the tracks      global route    +77.8   0     +11.0  1167 on
 slice    routing reserve lowered    detailed route  +100.4  0     +10.7  6 on 6       1      49,938  Slice clock tree and routing
 slice    M5 off partition pins      sign-off        +55.1   0     +6.0   8 on 8       0,542  49,895  Slice sign-off
 slice    mesh and stacks reworked   sign-off        +123.6  0     +8.5   3 on 3       0, 0   49,903  Slice sign-off
-engine   7 um halo, cell padding    sign-off        +33.3   0     +10.2  0            0, --  5,420   Routing overflow
-slice    gates in their regions     sign-off        +119.8  0     +4.7   0            0, --  49,940  Routing overflow
+engine   7 um halo, cell padding    sign-off        +33.3   0     +10.2  0            0, 0   5,420   Routing overflow
+slice    region gates and lanes     sign-off        +119.4  0     +9.3   0            0, --  49,718  Routing overflow
 =======  =========================  ==============  ======  ====  =====  ===========  =====  ======  =====================
 
 The clock trees, their settings and the hold buffers are in the record

@@ -112,46 +112,53 @@ towards the east column. The other 557 stay west of x = 40 um and join
 the ingress registers and port pins in the west strip to ingress gates and
 buffers in the channel.
 
-The logic region held the ingress registers only. Their gates settled in
-the west end of the channel, between the strip and the engines' feed pins,
-while the strip stayed nearly empty more than 30 um from the mouth (under
-8% of its rows). After the clock tree, the channel's first 29 um held
-122 um2 of cells (44% of its rows). The repair after global routing then
-added 3,536 buffers on 3,428 nets, 903 of them in that spot, which took it
-to 198 um2 (71%, and 98% in the fullest 10 by 6 um bin). Almost all of
-these buffers come from the router's repair of nets into or over the
-partitions, which it sharpens against coupling, and those in the
-channel's west end drive the strip's registers and gates or each other.
-No limit of sign-off asks for them. A scratch run without that repair added 3 buffers, but its first
-route already had 2 edges over at the mouth, so the buffers made the
-crowding worse rather than causing it. The crossbar's gates did the same at
-the channel's east end.
+The logic regions were meant to keep the ingress and crossbar registers
+in the strips, and the placer keeps every cell outside a region's group out
+of the region. The registers' own gates, the port buffers and every buffer
+that the repairs add were therefore shut out of the strips. The west strip
+held the ingress registers and nothing else, and their gates settled in
+the nearest free rows, at the west end of the channel. After the clock
+tree, the channel's first 29 um held 122 um2 of cells (44% of its rows).
+The repair after global routing then added 3,536 buffers on 3,428 nets,
+903 of them in that spot, which took it to 198 um2 (71%, and 98% in the
+fullest 10 by 6 um bin). Almost all of these buffers come from the
+router's repair of nets into or over the partitions, which it sharpens
+against coupling, and those in the channel's west end drive the strip's
+registers and gates or each other. No limit of sign-off asks for them. A
+scratch run without that repair added 3 buffers, but its first route
+already had 2 edges over at the mouth, so the buffers made the crowding
+worse rather than causing it. The crossbar's gates did the same at the
+channel's east end.
 
 Fix
 ~~~
 
 The gates ahead of each region's registers now join the region, back to
 the previous register, port or partition pin: 1,164 gates go with the 463
-ingress registers and 1,544 with the 452 crossbar registers. The strips'
-logic now spreads along the strips, beside its registers and the port
-pins, and the channel's mouths carry little more than the buses to the
-east column and the engines' pins. With the cause gone, the reserve hook
-was dropped and the platform's reserve of 0.25 on M2-M7 applies again.
+ingress registers and 1,544 with the 452 crossbar registers. Each region
+also stops 3 um short of its strip's inner edge (``STRIP_LANE``), which
+leaves a lane along the strip for the cells that no group holds, the clock
+tree's leaf buffers, the port buffers and the repairs' buffers. With the
+cause gone, the reserve hook was dropped and the platform's reserve of
+0.25 on M2-M7 applies again.
 
-In the first run of the new placement, setup repair removed the input
-buffers of eight ports of ``s_axis_in1_tdata``, and sign-off's electrical
-check failed (``port_buffers``). Repairs now keep the buffers they find
-(``SKIP_BUFFER_REMOVAL = 1``).
+The lane came out of the first try, with the gates in the regions and the
+regions across the whole strips. Global routing was clean, but each strip
+then held its group and nothing else (2,318 cells in the west strip). The
+clock tree's leaf buffers stood up to 70 um from their registers, with a
+largest slew of 204 ps at a register where the old tree had 92 ps, and
+sign-off's clock check failed::
 
-Hold at FF comes out of routing at +4.7 ps in sign-off, against +8.5 ps
-before, on a scan hop from an output register to a crossbar register in
-the east strip, which the repair had left at its 10 ps margin. A hold
-margin of 15 ps gave +14.3 ps of hold in sign-off but only +75.6 ps of
-setup, and margins of 12 and 13 ps gave +63 and +67 ps of setup at the
-router. The tightest setup paths run from the crossbar's frame delay
-registers to the output accumulators, which now spread along the east
-strip, and they moved by tens of picoseconds from run to run. The margin
-stays at 10 ps.
+    FAIL  clocks       8 of 10 items passed, 352 s
+            fail slew/func/TT: 86.422 ps (at most 60), u_output_1.tdata[19]$_DFF_P_/CLK; 197 of 1178 pins over
+
+The port buffers also stood away from their pins, and setup repair
+removed eight of them, which failed sign-off's electrical check
+(``port_buffers``). A lane of 2 um left the largest register slew at
+192 ps, and 3 um brought it to 40 ps with 10 ps of skew. Regions of the
+suggested kind were fenced the same way. Without any regions the slice
+also routed clean, but its registers moved into the channels, which the
+specification leaves to repeaters, the H-tree buffers and the tap gates.
 
 Two other ways were tried at global route. Cutting the rows out of the
 channel's ends, 12 um at each, made the repair add 4,720 buffers and left
@@ -163,9 +170,9 @@ Margin
 ~~~~~~
 
 The final global route, routed again with higher reserves, has no edge
-over at 0.30 on every layer or at 0.35 on M6 and M7, and one track over on
-one edge at 0.35 on every layer. Its tightest area, at the west mouth,
-asks for 90% of what detailed routing can fill.
+over even at 0.35 on every layer. Its tightest area now lies in the west
+strip and asks for 79% of what detailed routing can fill. The repair after
+global routing added 1,778 buffers, half as many as before.
 
 Results
 -------
@@ -198,26 +205,47 @@ figure                             old                new
 engine, router at global route     +13.2, +10.1 ps    +14.3, +10.1 ps
 engine, router on ``6_final``      +20.3, +10.2 ps    +25.9, +8.9 ps
 engine, sign-off                   +29.8, +9.7 ps     +33.3, +10.2 ps
-slice, router at global route      +106.7, +10.0 ps   +86.7, +10.5 ps
-slice, router on ``6_final``       +106.0, +8.7 ps    +97.2, +5.6 ps
-slice, sign-off                    +123.6, +8.5 ps    +119.8, +4.7 ps
+slice, router at global route      +106.7, +10.0 ps   +94.8, +11.5 ps
+slice, router on ``6_final``       +106.0, +8.7 ps    +112.6, +9.4 ps
+slice, sign-off                    +123.6, +8.5 ps    +119.4, +9.3 ps
 engine design area                 5,400 um2          5,420 um2
-slice design area                  49,903 um2         49,940 um2
-slice hold buffers, share          432, 2.82%         389, 2.51%
+slice design area                  49,903 um2         49,718 um2
+slice hold buffers, share          432, 2.82%         308, 2.31%
 =================================  =================  =================
 
 Each pair is the worst setup and hold slack. The router's figures load
 both corners, and on ``6_final`` they are the slow corner's setup and the
 fast corner's hold (``make report-stage-engine``, the slice's final
 report). Sign-off's are from ``signoff run signoff/LEVEL.toml --only
-slack,electrical``, in which both levels passed both checks.
+slack,electrical`` for the engine, which its whole run repeated, and with
+``clocks`` added for the slice. Both levels passed every one of these
+checks.
 
-Not checked
------------
+Sign-off
+--------
 
-No whole sign-off run was made on the new layouts, so the deck's DRC,
-the drop, the antenna and equivalence checks and flat timing across the
-levels are unchecked here. The engine's views changed with its layout, so
-the slice was synthesized and laid out again on them. The fading partition
-was laid out again with the shared placement script and came out with the
-same final database.
+The engine had a whole sign-off run on its new layout (``signoff run
+signoff/engine.toml -j 4``, 25 minutes). Every check of the layout passed,
+the deck's DRC, LVS, routing, the drop (0.57%, against 0.43% before) and
+gate simulation among them. The mutant score stayed open at 83.3%, as in
+the pending list. The run failed its record check, since the recorded
+figures are those of the old layout::
+
+    FAIL  record       15 of 17 items passed, 0 s
+            fail core_area_um2: 6130.1, recorded as 6431.2 (within 129)
+            fail wire_length_um: 1.4249e+05, recorded as 1.3523e+05 (within 2.7e+03)
+
+The wider halo leaves fewer rows, which is the area that sign-off counts
+as the core, and the padding and the longer way round the band add 5% of
+wire. The engine's figures need recording again with its next recorded
+run.
+
+The slice's final layout passed sign-off's slack, electrical and clock
+checks, with +119.4 ps of setup and +9.3 ps of hold. The router's report
+of the top's tree gives a largest slew of 40 ps at a register and 10 ps of
+skew. A whole run on it is SLICE_FULL.
+
+The engine's views changed with its layout, so the slice was synthesized
+and laid out again on them. The fading partition was laid out again with
+the shared placement script and came out with the same final database, so
+its own sign-off was not repeated.

@@ -69,10 +69,11 @@ Margin
 No edge is over the derated capacity at any step of the new global
 route. The two tightest edges are those of the cause above, at the
 bottom of the pin edges of banks 4 and 1 (x = 60.42 and 17.67 um,
-y = 67.83 um). There the usage equals the derated capacity (9 tracks of 12
-on bank 4's edge), so they have no spare track under the reserve and the
-3 tracks of the reserve itself. Routed again from the final global route
-with a higher reserve, bank 4's edge is the first to go over:
+y = 67.83 um). There the usage equals the derated capacity (on bank 4's
+edge, 9 tracks used of the 9 that the reserve leaves of 12), so they have
+no spare track under the reserve, only the reserve's own 3 tracks. Routed
+again from the final global route with a higher reserve, bank 4's edge is
+the first to go over:
 
 ==================================  ======================
 reserve on M2-M5                    overflow

@@ -24,6 +24,8 @@ export MIN_CLK_ROUTING_LAYER = M6
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/slice_floorplan.tcl
 export CHANNEL_WIDTH = 12.0
 export FADING_OFFSET = 3.24
+# Free lane inside each strip, outside its logic region (um)
+export STRIP_LANE = 3.0
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export MACRO_PLACE_HALO = 1 1
@@ -66,11 +68,6 @@ export SLICE_SDC := $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 # The specification's limit on the four engine taps' spread (ps)
 export TAP_SPREAD_LIMIT = 15
-
-# Global route
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/slice_grt.tcl
-export SLICE_LOWER_ADJUSTMENT = 0.15
-export SLICE_UPPER_ADJUSTMENT = 0.05
 
 # Final layout: the partitions' own GDS are merged into the slice's
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/slice_final.tcl

@@ -15,6 +15,9 @@ export MACRO_GAP = 8.0
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 4.0
 export TAP_ROW_MIN = 14
+# Supply pins: M5 straps of each rail every 3.6 um, so that each of the 28
+# pins carries 1.9 mA of the engine's 52 mA into the top's grid
+export SUPPLY_STRAP_PITCH = 3.6
 
 # Pins
 export PIN_CLOCK = clk

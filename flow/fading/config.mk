@@ -13,6 +13,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/fading_macros.tcl
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0
 export TAP_ROW_MIN = 14
+export SUPPLY_STRAP_PITCH = 5.4
 
 # Pins
 export PIN_CLOCK = clk

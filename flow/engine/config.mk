@@ -14,9 +14,10 @@ export BANK_CHANNEL = 7.0
 export MACRO_GAP = 8.0
 export MACRO_ROWS_HALO_X = 2.0
 # The banks' read and write data run along the band under the bank row to
-# the window logic in the middle: 7 um of it stays free of cells (run
-# record Routing overflow)
-export MACRO_ROWS_HALO_Y = 7.0
+# the window logic in the middle: 8 um of it stays free of cells (run
+# record Routing overflow). 7 um served with supply straps every 5.4 um,
+# and left 2 tracks over at the bank corners with them every 3.6 um.
+export MACRO_ROWS_HALO_Y = 8.0
 export TAP_ROW_MIN = 14
 # Supply pins: M5 straps of each rail every 3.6 um, so that each of the 28
 # pins carries 1.9 mA of the engine's 52 mA into the top's grid

@@ -164,17 +164,26 @@ checks-faults: $(addprefix checks-layout-,$(CHECK_LEVELS))
 	@$(call expect_failure,flat_late_clock,$(checks_make) flat-slice FLAT_SDC_DIR=$(CHECKS)/faults/sdc FLAT_DIR=$(CHECKS)/faults/flat,over 600 ps)
 	@$(call expect_failure,taps_slow_bar,$(checks_make) taps-slice TAP_STAGE=6_final TAP_FAULT=htree_east,spread)
 
-# Every level to GDS, sign-off of each, then our own checks
+# Every level to GDS, sign-off of each, then our own checks. Each run goes
+# to build/signoff/LEVEL, where the slice's run finds the partitions' own
+# runs and their power.
 SIGNOFF_LAYOUT_TARGETS ?= finish-engine finish-fading views-slice final-slice
 SIGNOFF_CONFIGS := engine fading slice
+SIGNOFF_THREADS := 6
+
+# A level's whole run; only SIGNOFF PASS passes the step
+.PHONY: $(addprefix signoff-,$(SIGNOFF_CONFIGS))
+$(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
+	mkdir -p build/signoff
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --out build/signoff/$* > build/signoff/$*.log 2>&1; \
+		status=$$?; cat build/signoff/$*.log; [ $$status -eq 0 ] && tail -1 build/signoff/$*.log | grep -q "^SIGNOFF PASS"
 
 .PHONY: signoff
 signoff:
 	mkdir -p $(CHECKS)/logs
 	rm -f $(SUMMARY)
 	@$(foreach target,$(SIGNOFF_LAYOUT_TARGETS),$(call run_step,$(target),$(checks_make) $(target));)
-	@$(foreach config,$(SIGNOFF_CONFIGS),$(call run_step,signoff-$(config),signoff run signoff/$(config).toml \
-		-j $(CHECK_THREADS) --out $(CHECKS)/signoff/$(config));)
+	@$(foreach config,$(SIGNOFF_CONFIGS),$(call run_step,signoff-$(config),$(checks_make) signoff-$(config));)
 	@$(foreach check,$(OWN_CHECKS),$(call run_step,$(check),$(checks_make) $(check));)
 	@echo; cat $(SUMMARY)
 	@for config in $(SIGNOFF_CONFIGS); do echo "$$config: $$(tail -1 $(CHECKS)/logs/signoff-$$config.log)"; done

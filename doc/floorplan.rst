@@ -147,10 +147,11 @@ Power
 M8 and M9 carry a mesh over the whole die, fed from bumps on a 30 um grid.
 Via stacks drop from the M8 straps through M7 and M6 to the M5 straps of
 every partition and of the top's own rows, which also have M1 and M2
-rails. The top's M5 straps stop half a micron short of every partition,
-since a strap that ends right under a partition's M5 pin leaves the router
-no room to reach the pin. The mesh is sized for the slice's full load at the typical corner,
-as the drop analysis counts it:
+rails. The partitions' M5 straps are their supply pins. The top's M5
+straps stop half a micron short of every partition, since a strap that
+ends right under a partition's M5 pin leaves the router no room to reach
+the pin. The mesh is sized for the slice's full load at the typical
+corner, as the drop analysis counts it:
 
 =====================  ======  ===================================================================
 part                   mW      basis
@@ -164,8 +165,13 @@ sized for              220     the estimate and half again
 =====================  ======  ===================================================================
 
 At 0.7 V that is 0.31 A, or 4.3 uA per um2 of die. Sign-off's workload
-found 160 mW, 146 mW of it in the four engines (36.6 mW each), so the
-engines' 10,700 um2 each draw about 3.4 W/mm2. The mesh is:
+found 161 mW, 147 mW of it in the four engines (36.8 mW each), so the
+engines' 10,700 um2 each draw about 3.4 W/mm2.
+
+Sign-off takes a hardened partition as its whole current drawn at its
+supply pins, at the middle of each M5 pin. Every engine therefore pushes
+52 mA of each rail up through the stacks nearest the middle of its pins,
+and the grid is built around those rows. The mesh is:
 
 =========================  ==========================================================
 item                       value
@@ -174,10 +180,17 @@ bump grid                  30 um in x and y, 8 columns x 10 rows, VDD and VSS in
                            alternate columns (40 bumps a rail)
 M9 straps                  2 um wide, 6.666 um apart for each rail, VDD and VSS
                            3.333 um apart
-M8 straps                  2 um wide, 12 um apart for each rail, VDD and VSS 6 um apart
+M8 middle rows             across the die at the middle of each partition row
+                           (y = 30.51, 120.399 and 235.785 um): eight straps,
+                           0.48 um wide, 1.5 um from centre to centre, VDD and VSS
+                           alternating
+M8 straps                  2 um wide, 12 um apart for each rail, VDD and VSS 6 um
+                           apart, left out within 8 um of a middle row
 M5 to M8 via stacks        at every crossing of a rail's M5 and M8 straps, five rows
                            of cuts
-M5 straps                  0.12 um wide, 5.4 um apart, as in the partitions
+M5 straps, top             0.12 um wide, 5.4 um apart for each rail
+M5 straps, engine          0.12 um wide, 3.6 um apart for each rail (28 pins a rail)
+M5 straps, fading          0.12 um wide, 5.4 um apart for each rail (20 pins a rail)
 =========================  ==========================================================
 
 The bump columns stand 30 um apart: VSS columns at x = 16.08, 76.08,
@@ -187,16 +200,26 @@ straps of its rail, one of them under the bump's centre, and sign-off takes
 it as three source points on each of them, 6 um apart.
 
 M9 carries the current along the bump columns and M8 across them. M9 is
-dense because it costs no routing: the top routes on M1 to M7 only. M8 is
-kept at 12 um, since every M8 strap brings a via stack through M6 and M7
-at each M5 strap of its rail, and M6 and M7 carry the buses over the
-engines. A stack is cut to five rows of cuts, so that its M6 stays under
-the kit's widest M6 (640 nm) and its V7 rows stay inside the M7 that V6
-leaves.
+dense because it costs no routing: the top routes on M1 to M7 only. Every
+M8 strap brings a via stack through M6 and M7 at each M5 strap of its rail,
+and M6 and M7 carry the buses over the engines, so the 2 um straps keep a
+12 um pitch. A stack is cut to five rows of cuts, so that its M6 stays
+under the kit's widest M6 (640 nm) and its V7 rows stay inside the M7 that
+V6 leaves.
 
-With this mesh the top's own cells see at most 8.7 mV (1.24%) of drop,
-against the top's share of 2%. Each engine's pins read 33 mV (4.7% on VDD,
-5.6% on VSS) in sign-off's model, which is still over the limit; the
-slice's sign-off record gives what is known of the cause. The first mesh (1.6 um straps 12 um apart on
-both layers, one strap under each bump) gave 15 mV at the top's cells and
-34 mV at the engines.
+The middle rows put a stack on each pin of each rail 0.75 um from the
+pin's middle, and three more at 2.25, 3.75 and 5.25 um, on alternate sides.
+The deck wants 1 um between M8 straps that have an edge over 1 um long,
+so the straps can come no closer. A five-row stack has 5.6 ohm (five cuts
+each of V5, V6 and V7) and the 0.12 um pin 3.9 ohm per um of M5, so the
+current per pin sets the drop. That is why the engine has 28 pins a rail
+at 1.9 mA each, where 19 pins carried 2.7 mA. The finer straps take 5% of
+the engine's M5 routing resource, as the global router counts it. The
+fading partition keeps its 5.4 um, since its pins carry 0.65 mA each.
+
+With this grid sign-off reads 1.87% (13.1 mV) on VDD and 2.01% (14.1 mV)
+on VSS at the engines' pins, 0.63% at the fading partition's pins and at
+most 1.44% at the top's own cells, against the top's share of 2.4%. The
+engine's own runs read 0.13% and 0.14%, so its pins see 2.15% in all on
+VSS, against the 3% for the slice. The run record Static drop at the
+partitions' pins gives the runs and the grid that came before.

@@ -38,7 +38,7 @@ export MESH_M8_OFFSET = 3.0
 export MESH_M9_PITCH = 6.666
 export MESH_M9_OFFSET = 1.468
 export MESH_STACK_ROWS = 5
-# Middle rows of each partition: narrow M8 straps, each with a stack at
+# Middle rows of each row of partitions: narrow M8 straps, each with a stack at
 # every pin of its rail, 1.02 um apart so that the deck's M8 spacing holds
 export MESH_MIDDLE_WIDTH = 0.48
 export MESH_MIDDLE_GAP = 1.02

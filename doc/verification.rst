@@ -115,11 +115,17 @@ bank clock gating   Each history bank's read clock has exactly one edge for
 window reads        Each window launch reads exactly the words that hold the
                     window, at the addresses the specification's layout gives
                     them, and a launch for a disabled tap reads nothing.
+reads per frame     A frame launches each tap enabled in it once, and slot 0
+                    once more for each configuration write to the engine,
+                    since a write can change that tap's next window. It reads
+                    at most four words a launch.
 coefficient RAM     No engine writes its coefficient RAM in a cycle that
                     launches a read.
-parked clocks       Run ``parking`` only (``+parking``): from 64 cycles after
-                    the last write of the parking sequence to the next sample
-                    beat, no partition clock has an edge.
+parked clocks       Run ``parking`` (``+parking``): from 64 cycles after the
+                    last write of the parking sequence to the next sample
+                    beat, no partition clock has an edge. Run ``idle``
+                    (``+quiet_from=1191 +quiet_to=4643``): no partition clock
+                    has an edge in the power window.
 ==================  ==========================================================
 
 A window whose oldest sample is o (o = n - D - L + 1 for a launch at
@@ -163,7 +169,7 @@ Frames come every four cycles except where noted.
        impulse at frame 76.
      - R6, latency
    * - ``reset``
-     - 3,498
+     - 5,482
      - A one-edge reset during a packet. Traffic on all 16 taps, then a
        reset in mid-packet, after the segment's gain points, whose first edge
        meets an output beat, with beats offered while ``rst_n`` is low and in
@@ -173,6 +179,10 @@ Frames come every four cycles except where noted.
        segments, enabled before any new gain point, then every tap. Tap 0
        drifts from its reset delay of zero with no ``DELAY`` written. Filter
        1 and the filter select of tap 5 are not written after the reset.
+       Two more resets follow, after each of which every filter leaves one
+       coefficient at zero, so that each ``b0`` and ``a1`` is left once
+       over the three resets. The generator checks that each coefficient
+       left at zero changes the outputs if it is written after all.
      - R1, R2, reset cases
    * - ``idle_engine``
      - 3,535
@@ -183,7 +193,7 @@ Frames come every four cycles except where noted.
        latency.
      - R3
    * - ``drift``
-     - 10,681
+     - 10,809
      - Phase wraps up and down, a slow wrap, a delay rewrite whose data beat
        is in the last spare cycle of a frame, a rewrite of a drifting tap,
        drift into 0 and into 2039 (the limit at L = 7) at the largest rates,
@@ -191,8 +201,8 @@ Frames come every four cycles except where noted.
        engine 0. Tap 0 drifts up from its reset position with no delay
        written, and engine 0's taps swap outputs while enabled. Engines 2
        and 3 drift at short delays, with taps at D = 0 in later slots, and
-       their rates are rewritten in mid-traffic. Taps 8, 12, 13 and 15 have
-       a nonzero ``RATE_FINE``. A rate of every tap is replaced late in the
+       their rates are rewritten in mid-traffic. Taps 0 to 3, 8, 12, 13 and
+       15 have a nonzero ``RATE_FINE``. A rate of every tap is replaced late in the
        next frame, so it never takes effect. By frame 2,140 a window at 2039
        has filled and the windows of short delays have crossed the history's
        wrap, while the slot 1 taps of engines 0, 2 and 3 sit at delays of
@@ -202,8 +212,8 @@ Frames come every four cycles except where noted.
        a ``DELAY`` rewrite of tap 12 lands on the frame whose drift would
        wrap its phase, and engines 0, 2 and 3 change input twice while
        engine 1 is written the select it has. Between the changes a select
-       is replaced late in the next frame by the one in effect. The run has
-       2,290 frames.
+       is replaced late in the next frame by the one in effect. Last,
+       engine 1 changes input. The run has 2,320 frames.
      - R4, R7, D1
    * - ``gain_ramps``
      - 2,340
@@ -325,9 +335,10 @@ disables land at the frames the model gives, and the parked clocks check
 fails if any partition clock still has an edge 64 cycles after the last
 parking write.
 
-Case 4, the drift's resolution, is checked in ``drift``, where four taps
-have a nonzero ``RATE_FINE``. The generator checks that the outputs change
-when ``RATE_FINE`` is left out, so the fine part reaches the outputs. The
+Case 4, the drift's resolution, is checked in ``drift``, where eight taps
+have a nonzero ``RATE_FINE``, among them all four of engine 0, which the
+engine's mutant check mutates. For each of the eight the generator checks
+that the outputs change when its ``RATE_FINE`` is left out. The
 unit test ``tests/unit/tap_state/run.py`` runs ``tap_state`` alone at
 1 m/s, with a frame in every second cycle. That is its shortest frame,
 because the position drifts only in a cycle that has ``frame_advance`` and
@@ -349,7 +360,8 @@ Case 6, the history restart on a changed input select, is checked in
 ``drift``: engines 0, 2 and 3 change input twice, each tap gives zeros
 until its window is filled from the new input, engine 1 is written the
 select it already has and keeps its history, and a select replaced late in
-the next frame restarts nothing.
+the next frame restarts nothing. Engine 1 changes input only at the end of
+the run, after its window at 2039 has been filled and read.
 
 The review also asked for three checks against mutants. The bank clock
 gating and window read checks are inner checks (above), and ``reset`` now
@@ -359,17 +371,18 @@ reset that cuts a pending ``DELAY`` write.
 Results
 -------
 
-The runs were last made on the RTL of commit 7a8a6af, which has every
+The runs were last made on the RTL of commit 2086c04, which has every
 change of the second design review, with the model of commit 1b37014.
 Verilator (``--binary --timing``) ran them under the sign-off command's
 ``lock,design,bench,coverage`` groups and through the inner checks. The
 sign-off command supplies the kit's clock gate cell, and for our own runs
 ``tb/ICGx2_ASAP7_75t_R.v`` stands in for it. The column for 182597c, the
 RTL before the review's changes, comes from our own Verilator build of the
-same bench and inner checks.
+bench and inner checks, with the runs as first written for the review
+(commit add34b7).
 
 ================  ============  ============  ============================================
-run               182597c       7a8a6af       figures
+run               182597c       2086c04       figures
 ================  ============  ============  ============================================
 ``workload``      pass          pass          ``cycles_per_sample`` 4.0000
 ``latency``       pass          pass          ``latency_cycles`` 24
@@ -391,20 +404,117 @@ and ``parking`` passes at the ports but fails the parked clocks check,
 because all five partition clocks ran through the 337 parked cycles. Every
 other run passes its inner checks on both.
 
-The twelve runs simulate about 48,000 edges and take 0.6 s together in
+The twelve runs simulate about 50,000 edges and take 0.7 s together in
 Verilator, after a build of about a minute. On 182597c the ten runs of the
 time also passed in the four-state simulator with seed 1, from random
 start states (``+verilator+rand+reset+2``, seeds 1 to 3) and from all ones
 (``+verilator+rand+reset+1``), with the RTL's assertions on. Those have
-not been run again on 7a8a6af.
+not been run again on 2086c04. The unit test of case 4 passes on the
+``tap_state`` of 2086c04 in about 25 s, and the model's 35 self-tests pass.
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command's coverage and mutant checks ran with the slice's own
-configuration, on the default draw of mutants and on the draws of seeds 2
-and 3. The ten runs reach every line and every branch of the RTL, 773 of
-773 lines and 360 of 360 branches (the bar is 90%).
+On 2086c04 the twelve runs reach every line and every branch of the RTL,
+784 of 784 lines and 369 of 369 branches (the bar is 90%). The mutant
+check ran with each configuration on the default draw and on the draws of
+seeds 2 and 3. In the table, "before" is the last result on 182597c (the
+runs as extended below) and "after" the result on 2086c04 with the
+runs of this page.
+
+==============  ======  ============  ============  ================  ================
+configuration   draw    all, before   all, after    control, before   control, after
+==============  ======  ============  ============  ================  ================
+slice           0       26 of 30      25 of 30      19 of 20          18 of 20
+slice           2       28 of 30      27 of 30      18 of 20          17 of 20
+slice           3       25 of 30      25 of 30      19 of 20          19 of 20
+engine          0       25 of 30      26 of 30      19 of 20          19 of 20
+engine          2       28 of 30      28 of 30      18 of 20          18 of 20
+engine          3       28 of 30      30 of 30      19 of 20          18 of 20
+fading          0       29 of 30      29 of 30      19 of 20          19 of 20
+fading          2       28 of 30      28 of 30      16 of 20          17 of 20
+fading          3       27 of 30      30 of 30      18 of 20          18 of 20
+bar                     26 of 30                    14 of 20
+==============  ======  ============  ============  ================  ================
+
+The review's RTL moved the draws, since new logic draws new mutants. On
+the engine's draw 0 the runs as they stood on 182597c, with ``reload`` and
+``parking`` added, caught 25 of 30. Its sixth survivor inverted a bit of
+a new gain point on the path that restarts the gain of engine 0's slot 3
+when its enable lands on a segment boundary, and ``parking`` now brings
+tap 3 back on such a boundary, which catches it. The draws of seed 2
+found two more gaps, both in ``drift``: engine 1 never changed input, so
+its history restart went unchecked (slice), and engine 0's taps had no
+``RATE_FINE`` (engine). Engine 1 now changes input at the end of the run,
+and taps 0 to 3 have fine parts.
+
+The survivors of draw 0 cannot change an output, so no run at the ports
+can catch them. The inner checks catch those marked below, which we
+checked by putting each change into a copy of the RTL by hand.
+
+===============================================  ===========  ==========================================================
+mutant                                           inner check  why no output changes
+===============================================  ===========  ==========================================================
+slice: ``fading_write`` stuck at 1 in the        parked       The fading partition's clock never stops. Its results
+fading gate's hold                               clocks       do not depend on whether its clock runs while nothing
+                                                              is due, so only power changes.
+slice: the first terms of an engine gate's       parked       That engine's clock never stops, as above.
+hold stuck at 1 (control)                        clocks
+slice: an engine's pending write never cleared   parked       While frames flow, the engine's clock runs on after a
+at a boundary                                    clocks       write. In a pause the frame-flow term shuts it anyway.
+                                                 (``idle``)
+slice: engine 2's ``engine_seen`` set by a       none         The pending write clears a boundary early. With frames
+write                                                         flowing, the 16-cycle drain keeps the clock on past the
+                                                              commit. After a pause the engine can miss the commit
+                                                              only if it has no tap enabled, in effect or as written,
+                                                              and then any write that shows restarts the tap's wait.
+slice: ``prefetch`` stuck at 1 in engine 2's     reads per    The read stage also loads in a pause, but its inputs
+``read_launch``                                  frame        change only at a boundary, in a frame's first three
+                                                              cycles or with a write, each a launch cycle itself, so
+                                                              every extra load repeats the last launch.
+slice: constant 5 of ``b < rotate`` read as 7    none         Bank 5 is read only at rotations 2 to 5, where both
+for bank 5 of engine 2                                        comparisons are false.
+engine: ``place[0]`` of bank 4 inverted, and of  none         At L = 7 the last needed word is 3 for either window
+bank 0 stuck at 1, in ``place <= last_word``                  offset, and ``place <= 3`` depends on bit 2 alone.
+engine: test enable stuck at 1 at bank 3's       bank clock   The register file writes only with ``wen_in`` high, so a
+write gate                                       gating       free-running clock changes nothing.
+engine: ``assemble`` stuck at 1 in the window    none         The extra loads repeat the prefetched slot 0 window, and
+load                                                          their results reach the output stage after the frame's
+                                                              sum is closed and before the next one starts.
+engine: tap 1's ``point_arrived`` stuck at 1     none         Without a new point ``next`` equals the target, so the
+(control)                                                     extra take loads the same target with a zero step.
+slice: the reset of ``point_arrived`` lost in    none         The point and the target are reset to zero too, so a
+engine 1's slot 3 (control)                                   stale flag loads a zero target with a zero step.
+fading: test enable inverted at the sine         none         The table writes only with ``ce_in`` high, so a
+table's gate                                                  free-running clock changes nothing.
+fading: ``memory_read`` stuck at 1 in the state  none         The extra reads repeat the held address, and the filter
+RAM's enable (control)                                        uses the read data only in the cycles after its own read.
+===============================================  ===========  ==========================================================
+
+The slice therefore stays one short of the bar on its default draw.
+Three of the five survivors only keep a clock running or add repeated
+reads, which the inner checks catch but the mutant check, judging the
+ports alone, cannot count. The other two change nothing that either could
+see. The slice's draw of seed 3 is one short as well, and its five
+survivors are of the same kinds (a gate term and a gate's test enable,
+the sine table's enable, a bank's write enable pin and a constant of
+``b < rotate``).
+
+The survivors of draws 2 and 3 have not all been analysed one by one.
+Most are of the kinds above: gate terms and test enables that only keep a
+clock running, bank selection logic that is redundant at L = 7 or moves
+only an address that is not read, memory enables whose extra reads
+repeat, and resets made redundant by the reset of the register's source.
+Three of the fading partition's draw 3 were lost or misplaced resets of
+filter coefficients (``b0`` and ``a1``), which ``reset`` could not show
+because it left only filter 1 unwritten after its reset. It now has two
+more resets that leave each ``b0`` and ``a1`` unwritten once, and they
+catch all three.
+
+The results below, down to the end of this page, are those on 182597c.
+
+The ten runs of that time reached 773 of 773 lines and 360 of 360
+branches.
 
 After the extensions for the partition mutants (below), draw 0 again
 caught 26 of 30 and 19 of 20, and coverage again reached 773 of 773 lines

@@ -49,8 +49,8 @@ set_input_delay {*}$outside -max $outside_max [get_ports {rst_n engine_id[*]}]
 set_input_delay {*}$outside -min $input_min [get_ports {rst_n engine_id[*]}]
 
 # Feed (west)
-set_input_delay {*}$outside -max $outside_max [get_ports {feed_valid feed_segment feed_sample[*]}]
-set_input_delay {*}$outside -min $input_min [get_ports {feed_valid feed_segment feed_sample[*]}]
+set_input_delay {*}$outside -max $outside_max [get_ports {feed_valid feed_segment feed_restart feed_sample[*]}]
+set_input_delay {*}$outside -min $input_min [get_ports {feed_valid feed_segment feed_restart feed_sample[*]}]
 
 # Configuration (west)
 set_input_delay {*}$outside -max $outside_max [get_ports {cfg_valid cfg_addr[*] cfg_data[*]}]

@@ -57,6 +57,36 @@ module history_bank (
             assert (read_address != write_address)
                 else $error("history bank read and write of word %0d in one cycle", read_address);
     end
+
+    // Gated clock edges against accesses. An edge sets its flag, and the
+    // flag is checked and cleared half a cycle later, once the access of
+    // that edge has been registered.
+    reg read_edge = 1'b0;
+    reg write_edge = 1'b0;
+    reg read_access = 1'b0;
+    reg write_access = 1'b0;
+
+    always @(posedge read_clk)
+        read_edge = 1'b1;
+
+    always @(posedge write_clk)
+        write_edge = 1'b1;
+
+    always @(posedge clk) begin
+        read_access <= read_enable || scan_en;
+        write_access <= write_enable || scan_en;
+    end
+
+    always @(negedge clk) begin
+        if (settled == 8) begin
+            assert (read_edge == read_access)
+                else $error("history bank read clock edge %0d with read access %0d", read_edge, read_access);
+            assert (write_edge == write_access)
+                else $error("history bank write clock edge %0d with write access %0d", write_edge, write_access);
+        end
+        read_edge = 1'b0;
+        write_edge = 1'b0;
+    end
 `endif
 
 endmodule

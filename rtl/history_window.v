@@ -160,4 +160,79 @@ module history_window #(
         end
     end
 
+`ifndef SYNTHESIS
+    // Checks begin once the reset has had time to act, since the first
+    // cycles from a random start state mean nothing
+    integer settled = 0;
+    always @(posedge clk) begin
+        if (settled < 8)
+            settled <= settled + 1;
+    end
+
+    // Bank reads of a launch. A window with oldest sample o covers words
+    // o/2 to (o+L-1)/2, and word w lies at address w/8 of bank w mod 8. The
+    // word written in the launch cycle is not read.
+    reg  [7:0]  bank_reads;
+    reg  [7:0]  bank_writes;
+    reg  [6:0]  bank_read_address [0:7];
+    reg  [7:0]  wanted;
+    reg  [6:0]  wanted_address [0:7];
+    reg  [10:0] window_oldest;
+    reg  [9:0]  word;
+    integer     w;
+
+    generate
+        for (b = 0; b < 8; b = b + 1) begin : check
+            always @(*) begin
+                bank_reads[b] = bank[b].enable;
+                bank_writes[b] = bank[b].store;
+                bank_read_address[b] = bank[b].address;
+            end
+        end
+    endgenerate
+
+    always @(*) begin
+        wanted = 8'd0;
+        for (w = 0; w < 8; w = w + 1)
+            wanted_address[w] = 7'd0;
+        window_oldest = (read_current ? frame_index : next_index) - read_delay - (INTERP_TAPS - 1);
+        if (read_enable) begin
+            for (w = 0; w < (window_oldest[0] + INTERP_TAPS - 1) / 2 + 1; w = w + 1) begin
+                word = window_oldest[10:1] + w;
+                if (!(bank_writes[word[2:0]] && write_address == word[9:3])) begin
+                    wanted[word[2:0]] = 1'b1;
+                    wanted_address[word[2:0]] = word[9:3];
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (settled == 8 && reset_n) begin
+            assert (bank_reads == wanted)
+                else $error("banks %b read, the window needs %b", bank_reads, wanted);
+            for (w = 0; w < 8; w = w + 1)
+                if (wanted[w])
+                    assert (bank_read_address[w] == wanted_address[w])
+                        else $error("bank %0d reads word %0d, the window needs %0d", w, bank_read_address[w], wanted_address[w]);
+        end
+    end
+
+    // Each window is assembled once, from a launch made in an earlier cycle
+    reg launch_waiting;
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            launch_waiting <= 1'b0;
+        else if (read_launch)
+            launch_waiting <= 1'b1;
+        else if (assemble)
+            launch_waiting <= 1'b0;
+
+        if (settled == 8 && reset_n && assemble)
+            assert (launch_waiting)
+                else $error("window assembled twice from one launch");
+    end
+`endif
+
 endmodule

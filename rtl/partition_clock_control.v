@@ -179,4 +179,130 @@ module partition_clock_control (
         fading_gate_enable <= fading_hold | (fading_drain != 5'd0);
     end
 
+`ifndef SYNTHESIS
+    // Checks begin once the reset has had time to act, since the first
+    // cycles from a random start state mean nothing
+    integer settled = 0;
+    always @(posedge clk) begin
+        if (settled < 8)
+            settled <= settled + 1;
+    end
+
+    // Our own copies of the written and committed state. A write commits at
+    // the second frame boundary after the last write to its tap or engine,
+    // and the fading run bit at the next segment boundary.
+    reg [15:0] tap_written;
+    reg [15:0] tap_effect;
+    reg [1:0]  tap_boundaries [0:15];
+    reg [1:0]  engine_boundaries [0:3];
+    reg        run_on_written;
+    reg        run_on_effect;
+    reg        fading_written;
+    reg [3:0]  commit_due;
+
+    wire        tap_register = write_valid && write_target[3:2] == 2'd0 && write_address[9:4] == 6'h10;
+    wire [3:0]  tap_number = {write_target[1:0], write_address[3:2]};
+
+    integer i;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            tap_written <= 16'd0;
+            tap_effect <= 16'd0;
+            for (i = 0; i < 16; i = i + 1)
+                tap_boundaries[i] <= 2'd2;
+        end else begin
+            for (i = 0; i < 16; i = i + 1) begin
+                if (tap_register && tap_number == i) begin
+                    if (write_address[1:0] == 2'd0)
+                        tap_written[i] <= write_enable_bit;
+                    tap_boundaries[i] <= 2'd0;
+                end else if (frame_start && tap_boundaries[i] != 2'd2) begin
+                    tap_boundaries[i] <= tap_boundaries[i] + 2'd1;
+                    if (tap_boundaries[i] == 2'd1)
+                        tap_effect[i] <= tap_written[i];
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        commit_due <= 4'd0;
+        if (!rst_n) begin
+            for (i = 0; i < 4; i = i + 1)
+                engine_boundaries[i] <= 2'd2;
+        end else begin
+            for (i = 0; i < 4; i = i + 1) begin
+                if (write_valid && write_target == i)
+                    engine_boundaries[i] <= 2'd0;
+                else if (frame_start && engine_boundaries[i] != 2'd2) begin
+                    engine_boundaries[i] <= engine_boundaries[i] + 2'd1;
+                    commit_due[i] <= engine_boundaries[i] == 2'd1;
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            run_on_written <= 1'b0;
+            run_on_effect <= 1'b0;
+            fading_written <= 1'b0;
+        end else begin
+            if (write_valid && write_target == 4'd4 && write_address == 10'd0)
+                run_on_written <= write_enable_bit;
+            if (segment_start)
+                run_on_effect <= run_on_written;
+            if (write_valid && write_target == 4'd4)
+                fading_written <= 1'b1;
+            else if (segment_start)
+                fading_written <= 1'b0;
+        end
+    end
+
+    // Cycles since a gate last had a reason to be open
+    wire       run_reason = !rst_n || !rst_n_sync || run_on_written || run_on_effect;
+    wire       fading_reason = run_reason || (write_valid && write_target == 4'd4) || fading_written;
+    wire [3:0] engine_reason;
+    integer    engine_quiet [0:3];
+    integer    fading_quiet = 0;
+
+    genvar r;
+
+    generate
+        for (r = 0; r < 4; r = r + 1) begin : reason
+            assign engine_reason[r] = run_reason || (write_valid && write_target == r) ||
+                                      engine_boundaries[r] != 2'd2 || (|tap_written[4*r +: 4]) ||
+                                      (|tap_effect[4*r +: 4]);
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        for (i = 0; i < 4; i = i + 1)
+            engine_quiet[i] <= engine_reason[i] ? 0 : engine_quiet[i] + (engine_quiet[i] < 64);
+        fading_quiet <= fading_reason ? 0 : fading_quiet + (fading_quiet < 64);
+    end
+
+    initial
+        for (i = 0; i < 4; i = i + 1)
+            engine_quiet[i] = 0;
+
+    // A gate must be shut once its reason has been gone for the 16-cycle
+    // drain, the frame-flow window (16 cycles for an engine, 8 for the
+    // fading partition) and its two registers.
+    always @(posedge clk) begin
+        for (i = 0; i < 4; i = i + 1) begin
+            if (settled == 8 && engine_quiet[i] >= 34)
+                assert (!engine_gate_enable[i])
+                    else $error("engine %0d gate open %0d cycles after its last reason", i, engine_quiet[i]);
+            if (settled == 8 && commit_due[i])
+                assert (engine_gate_enable[i])
+                    else $error("engine %0d gate shut when its write commits", i);
+        end
+        if (settled == 8 && fading_quiet >= 26)
+            assert (!fading_gate_enable)
+                else $error("fading gate open %0d cycles after its last reason", fading_quiet);
+    end
+`endif
+
 endmodule

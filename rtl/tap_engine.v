@@ -418,6 +418,32 @@ module tap_engine #(
             assert (!second_cycle && !third_cycle && !fourth_cycle)
                 else $error("frames less than four cycles apart");
     end
+
+    // Reads per frame. A frame launches a read for each tap enabled in it,
+    // and slot 0 once more for each configuration write, since a write can
+    // change that tap's next window.
+    integer     frame_launches = 0;
+    integer     frame_writes = 0;
+    reg  [3:0]  frame_enables = 4'd0;
+    integer     frame_taps;
+    integer     n;
+
+    always @(posedge clk) begin
+        if (frame_valid) begin
+            frame_taps = 0;
+            for (n = 0; n < 4; n = n + 1)
+                frame_taps = frame_taps + frame_enables[n];
+            if (settled == 8 && reset_n)
+                assert (frame_launches <= frame_taps + frame_writes)
+                    else $error("%0d reads launched in a frame of %0d enabled taps and %0d writes", frame_launches, frame_taps, frame_writes);
+            frame_launches = 0;
+            frame_writes = 0;
+            frame_enables = 4'd0;
+        end
+        frame_launches = frame_launches + read_enable;
+        frame_writes = frame_writes + config_valid;
+        frame_enables = frame_enables | current_enable | launch_enable;
+    end
 `endif
 
 endmodule

@@ -244,7 +244,12 @@ run.
 The slice's final layout passed sign-off's slack, electrical and clock
 checks, with +119.4 ps of setup and +9.3 ps of hold. The router's report
 of the top's tree gives a largest slew of 40 ps at a register and 10 ps of
-skew. A whole run on it is SLICE_FULL.
+skew. A whole run on it (``-j 4``) was stopped after 70 minutes in the
+deck's DRC. Every check that had ended passed, LVS, routing, gate
+simulation and the mutant score among them, but for the drop, which stays
+open as in the pending list (4.79% on VDD and 5.67% on VSS, against 4.74%
+and 5.60% before). The deck's DRC and the levels and record checks of the
+slice are therefore unchecked.
 
 The engine's views changed with its layout, so the slice was synthesized
 and laid out again on them. The fading partition was laid out again with

@@ -255,3 +255,30 @@ The engine's views changed with its layout, so the slice was synthesized
 and laid out again on them. The fading partition was laid out again with
 the shared placement script and came out with the same final database, so
 its own sign-off was not repeated.
+
+With the finer supply straps
+----------------------------
+
+The power grid was reworked at the same time (Static drop at the
+partitions' pins): the engine's M5 straps now stand 3.6 um apart in place
+of 5.4 um. Together with the 7 um band, the engine's global route again
+ended 2 tracks over on 2 edges, at the pin corners of banks 4 and 1 that
+the margin table above names, which the straps' extra M5 had taken::
+
+    comment: capacity:9 usage:10 congestion:1
+    bbox = (60.4200, 67.8300) - (60.9900, 68.4000) on Layer -
+
+An 8 um band took it to no overflow at every step, with +16.5 ps of setup
+and +9.9 ps of hold after routing. The netlist then changed once more,
+when ``feed_restart`` got its input delays, and its global route ends 1
+track over on the edge at bank 4's corner (M3, capacity 9, usage 10),
+which the detailed router routed with no marker (+31.2 ps setup, +8.9 ps
+hold at the final stage). We tried, each at global route on that netlist:
+a 7.2 um bank channel, a 9 um band, two sites of padding, reserves of
+0.10, 0.15 and 0.20 on M5 alone, M5 straps 0.024 um wide, and a lower
+reserve in the cell-free band alone. Each left 1 track or more, most of
+them at another bank corner, and the last two far more (307 and 389
+tracks). The corners of the central channels stay at their capacity, so
+the final engine starts its detailed route 1 track over on one edge. The
+real cure is more vertical room at the channel mouths, which the bank row
+placement would have to give, and was not tried.

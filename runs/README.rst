@@ -62,7 +62,13 @@ slice    origins on the tracks      global route    +77.8   0     +11.0  1167 on
 slice    routing reserve lowered    detailed route  +100.4  0     +10.7  6 on 6       1      49,938  Slice clock tree and routing
 slice    M5 off partition pins      sign-off        +55.1   0     +6.0   8 on 8       0,542  49,895  Slice sign-off
 slice    mesh and stacks reworked   sign-off        +123.6  0     +8.5   3 on 3       0, 0   49,903  Slice sign-off
+engine   3.6 um supply straps       sign-off        +29.8   0     +9.2   31 on 31     0, 0   5,408   Static drop at the partitions' pins
+slice    M8 middle rows             sign-off        +107.6  0     +9.3   1 on 1       0, --  49,940  Static drop at the partitions' pins
 =======  =========================  ==============  ======  ====  =====  ===========  =====  ======  =====================
 
 The clock trees, their settings and the hold buffers are in the record
 Partition clock trees.
+
+The two rows of the supply fix reached only sign-off's drop, power and
+DRC checks, so their WNS, TNS and hold are the router's. The slice's
+deck had not finished on that row's layout.

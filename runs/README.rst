@@ -64,7 +64,13 @@ slice    M5 off partition pins      sign-off        +55.1   0     +6.0   8 on 8 
 slice    mesh and stacks reworked   sign-off        +123.6  0     +8.5   3 on 3       0, 0   49,903  Slice sign-off
 engine   7 um halo, cell padding    sign-off        +33.3   0     +10.2  0            0, 0   5,420   Routing overflow
 slice    region gates and lanes     sign-off        +119.4  0     +9.3   0            0, --  49,718  Routing overflow
+engine   3.6 um supply straps       sign-off        +29.8   0     +9.2   31 on 31     0, 0   5,408   Static drop at the partitions' pins
+slice    M8 middle rows             sign-off        +107.6  0     +9.3   1 on 1       0, --  49,940  Static drop at the partitions' pins
 =======  =========================  ==============  ======  ====  =====  ===========  =====  ======  =====================
 
 The clock trees, their settings and the hold buffers are in the record
 Partition clock trees.
+
+The two rows of the supply fix reached only sign-off's drop, power and
+DRC checks, so their WNS, TNS and hold are the router's. The slice's
+deck had not finished on that row's layout.

@@ -140,6 +140,96 @@ clock edges, and ends with ``PROBE PASS`` or ``PROBE FAIL`` after the
 bench's own verdict. These checks are not part of the sign-off command's
 mutant score, which judges the port-level bench alone.
 
+RTL assertions
+~~~~~~~~~~~~~~
+
+The same rules are also written as assertions in the modules that own the
+signals, so that every run of the sign-off bench checks them too. Like the
+older ones, they are kept out of synthesis and start eight cycles after
+time zero. A failed assertion stops the run with ``$error``.
+
+============================  ===============================================================
+module                        assertion
+============================  ===============================================================
+``history_bank``              The read clock has a rising edge exactly in the cycles with a
+                              read access, and the write clock exactly in those with a write
+                              (scan mode counts as an access). Flags set by the edges are
+                              checked half a cycle later.
+``history_window``            A launch for an enabled tap reads exactly the banks of the
+                              window's words, less the one written in that cycle, each at
+                              its word's address, and no bank is read without a launch.
+``history_window``            A window is assembled only from a launch made since the last
+                              assembly.
+``tap_engine``                A frame launches no more reads than it has taps enabled (as
+                              launched or current) plus configuration writes, as in the
+                              reads-per-frame check above.
+``partition_clock_control``   An engine's gate enable is low once, for 34 cycles, it has
+                              had no reason to be open. The reasons are reset, a write to
+                              the engine or one not yet committed, a tap of the engine
+                              enabled as written or in effect, and the fading run bit as
+                              written or in effect. The fading gate has the same rule with
+                              26 cycles, and its reasons are reset, the run bit and any
+                              fading write since the last segment boundary.
+``partition_clock_control``   In the cycle after the frame boundary that commits a write to
+                              an engine (the second boundary after its last write), the
+                              engine's gate enable is high, so the engine takes that frame.
+============================  ===============================================================
+
+The bounds are the 16-cycle drain, the frame-flow window (16 cycles for an
+engine, 8 for the fading partition) and the two registers between a
+reason and the gate enable. The assertions keep their own copies of the
+written and committed state, counted from the configuration writes and the
+boundaries alone.
+
+Each assertion was shown to fire by putting a fault into a copy of the RTL
+and running the twelve runs on it, with the sign-off command's Verilator
+build of the bench:
+
+========================================================  ==========================================
+fault in the copy                                         runs stopped by the new assertion
+========================================================  ==========================================
+test enable tied high at a bank's read gate               ``workload`` (bank read clock)
+test enable tied high at a bank's write gate              all twelve (bank write clock)
+every bank read at a launch (``needed`` tied high)        all twelve (bank reads)
+``b <= rotate`` in place of ``b < rotate``                all twelve (bank read address)
+window load on every cycle (``assemble`` tied high)       eleven, not ``idle`` (assembly)
+read launch on every cycle                                ``errors``, ``gain_ramps``,
+                                                          ``idle_engine``, ``parking`` (reads per
+                                                          frame)
+an engine's pending write never cleared                   ``errors``, ``gated_gain``, ``idle``,
+                                                          ``idle_engine``, ``parking``, ``reset``
+                                                          (engine gate shut)
+fading hold tied high                                     ten, not ``gain_ramps`` or ``latency``
+                                                          (fading gate shut)
+pending write left out of an engine's hold                ``reset`` (gate open at the commit)
+========================================================  ==========================================
+
+A pending write cleared a boundary early (``engine_seen`` set by a write)
+fires nothing, because no run has an engine with no tap enabled meet its
+commit after a pause, as the survivor table below explains.
+
+The assertions do not count for the mutant check. It reads the RTL with
+assertions removed and simulates a flattened mutant of the design, so a
+mutant that changes no output still survives. Its result on the RTL with
+the assertions is the same as before them:
+
+==============  ======  ============  ============  ================  ================
+configuration   draw    all, before   all, after    control, before   control, after
+==============  ======  ============  ============  ================  ================
+slice           0       25 of 30      25 of 30      18 of 20          18 of 20
+engine          0       26 of 30      26 of 30      19 of 20          19 of 20
+fading          0       29 of 30      29 of 30      19 of 20          19 of 20
+bar                     26 of 30                    14 of 20
+==============  ======  ============  ============  ================  ================
+
+The survivors are also the same mutants as before. The engine now meets
+the bar with no margin, the fading partition passes and the slice stays
+one short. The synthesized netlists of the engine and the fading
+partition are byte for byte those without the assertions, and
+``partition_clock_control`` synthesizes to the same netlist with and
+without them. The slice itself was not synthesized again, because its
+synthesis needs the partitions' views.
+
 Runs
 ----
 

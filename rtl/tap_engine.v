@@ -428,21 +428,28 @@ module tap_engine #(
     integer     frame_taps;
     integer     n;
 
+    // The counts restart in reset, so a four-state start leaves none unknown
     always @(posedge clk) begin
-        if (frame_valid) begin
-            frame_taps = 0;
-            for (n = 0; n < 4; n = n + 1)
-                frame_taps = frame_taps + frame_enables[n];
-            if (settled == 8 && reset_n)
-                assert (frame_launches <= frame_taps + frame_writes)
-                    else $error("%0d reads launched in a frame of %0d enabled taps and %0d writes", frame_launches, frame_taps, frame_writes);
+        if (reset_n !== 1'b1) begin
             frame_launches = 0;
             frame_writes = 0;
             frame_enables = 4'd0;
+        end else begin
+            if (frame_valid) begin
+                frame_taps = 0;
+                for (n = 0; n < 4; n = n + 1)
+                    frame_taps = frame_taps + frame_enables[n];
+                if (settled == 8)
+                    assert (frame_launches <= frame_taps + frame_writes)
+                        else $error("%0d reads launched in a frame of %0d enabled taps and %0d writes", frame_launches, frame_taps, frame_writes);
+                frame_launches = 0;
+                frame_writes = 0;
+                frame_enables = 4'd0;
+            end
+            frame_launches = frame_launches + read_enable;
+            frame_writes = frame_writes + config_valid;
+            frame_enables = frame_enables | current_enable | launch_enable;
         end
-        frame_launches = frame_launches + read_enable;
-        frame_writes = frame_writes + config_valid;
-        frame_enables = frame_enables | current_enable | launch_enable;
     end
 `endif
 

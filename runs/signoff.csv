@@ -2,18 +2,18 @@ name,figure,value
 engine,bench_cycles,10079
 engine,bench_cycles_per_sample,4
 engine,bench_latency_cycles,24
-engine,cell_area_um2,2765.99
-engine,core_area_um2,6431.17
+engine,cell_area_um2,2759.31
+engine,core_area_um2,6020.67
 engine,die_area_um2,10704.8
 engine,excepted_endpoints,0
 engine,exceptions,1
-engine,hold_slack_ns,0.009672
+engine,hold_slack_ns,0.008498
 engine,period_ns,1
-engine,power_mw,36.585
-engine,setup_slack_ns,0.029794
-engine,synth_cells,17493
-engine,timed_endpoints,12012
-engine,wire_length_um,135226
+engine,power_mw,36.1578
+engine,setup_slack_ns,0.034899
+engine,synth_cells,17434
+engine,timed_endpoints,11856
+engine,wire_length_um,134969
 fading,bench_cycles,10079
 fading,bench_cycles_per_sample,4
 fading,bench_latency_cycles,24
@@ -32,17 +32,17 @@ fading,wire_length_um,69231.1
 slice,bench_cycles,10079
 slice,bench_cycles_per_sample,4
 slice,bench_latency_cycles,24
-slice,cell_area_um2,1256.02
+slice,cell_area_um2,1058.81
 slice,core_area_um2,70530.7
 slice,die_area_um2,71688.8
 slice,excepted_endpoints,8
 slice,exceptions,3
-slice,hold_slack_ns,0.008494
+slice,hold_slack_ns,0.005488
 slice,latency_spread_cycles,0
 slice,max_delays_ns,1
 slice,period_ns,1
-slice,power_mw,160.334
-slice,setup_slack_ns,0.123605
-slice,synth_cells,4643
-slice,timed_endpoints,6036
-slice,wire_length_um,176560
+slice,power_mw,157.655
+slice,setup_slack_ns,0.120004
+slice,synth_cells,4677
+slice,timed_endpoints,6080
+slice,wire_length_um,109719

@@ -66,6 +66,9 @@ engine   7 um halo, cell padding    sign-off        +33.3   0     +10.2  0      
 slice    region gates and lanes     sign-off        +119.4  0     +9.3   0            0, --  49,718  Routing overflow
 engine   3.6 um supply straps       sign-off        +29.8   0     +9.2   31 on 31     0, 0   5,408   Static drop at the partitions' pins
 slice    M8 middle rows             sign-off        +107.6  0     +9.3   1 on 1       0, --  49,940  Static drop at the partitions' pins
+engine   new RTL, 8 um band         sign-off        +34.9   0     +8.5   1 on 1       0, 0   5,392   Closure
+fading   new RTL (same layout)      sign-off        +50.1   0     +10.4  0            0, 0   2,923   Closure
+slice    new RTL, all of the above  sign-off        +120.0  0     +5.5   0            0, --  49,706  Closure
 =======  =========================  ==============  ======  ====  =====  ===========  =====  ======  =====================
 
 The clock trees, their settings and the hold buffers are in the record
@@ -74,3 +77,9 @@ Partition clock trees.
 The two rows of the supply fix reached only sign-off's drop, power and
 DRC checks, so their WNS, TNS and hold are the router's. The slice's
 deck had not finished on that row's layout.
+
+The last three rows are the layouts of commit 7356f6a's scripts (the
+RTL's logic as of 2086c04), from the whole runs of the engine and the
+fading partition (both SIGNOFF PASS) and, for the slice, a run of every
+check but the deck's DRC, LVS, mutants, gate simulation, equivalence,
+RTL, crossings and macros (record Closure).

@@ -11,65 +11,70 @@ top, with 38 SRAM macros.
 
 ![Routed slice: four tap engines in a 2x2 array, the fading partition below, the H-tree trunk and bar in the channels](doc/images/slice.png)
 
-**Status: not signed off.** Every level is routed and streamed to GDS. The
-fading partition's whole sign-off run says SIGNOFF PASS. The engine's says
-OPEN, on the bench's mutant score alone. The slice's says OPEN: it passes
-27 checks, timing, DRC and LVS among them, and misses the static drop at
-the engines' pins and the `levels` check that waits for the engine. Each miss stands in
-`signoff/pending` with its figure and cause. The sign-off figures below
-come from the whole runs on commit `447b425` (runs: Partition sign-off,
-Slice sign-off), and our own checks' from the layouts of commit `9c8a0d9`
-(Implementation checks document).
+**Status: not signed off.** Every level is routed and streamed to GDS from
+the RTL that answers the second design review. The engine's and the fading
+partition's whole sign-off runs say SIGNOFF PASS. The slice passes every
+check that its last run covered (timing, drop, power, routing, clocks,
+budgets among them) but misses the mutant bar, 25 of 30 caught against 26,
+which stands in `signoff/pending` with its cause. Its DRC deck, LVS, gate
+simulation and equivalence checks on the final layout come from the
+release run of `make signoff` on a clean checkout, which the closure
+record reports. The figures below come from the layouts built by the
+scripts of commit `7356f6a` (runs: Closure), the sign-off figures from the
+engine's and fading partition's whole runs and the slice's run on those
+layouts, and our own checks' from `make checks` on the same layouts.
 
 ## Targets and results
 
 | target (the specification's) | result | run |
 |---|---|---|
-| clock 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30/10 ps uncertainty | setup +29.8 / +50.1 / +123.6 ps (engine / fading / slice), TNS 0 | sign-off, each level |
-| hold at FF | +9.7 / +10.4 / +8.5 ps | sign-off, each level |
-| flat timing across both levels, SS and FF | setup +23.3 ps (SS), hold +5.8 ps (FF), func and shift | `make flat-slice`, Clock tree document |
-| scan shift at 100 MHz, chains of at most 500 flops | 44 chains, longest 404 flops, every chain shifts | `make check-scan-slice` |
+| clock 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30/10 ps uncertainty | setup +34.9 / +50.1 / +120.0 ps (engine / fading / slice), TNS 0 | sign-off, each level |
+| hold at FF | +8.5 / +10.4 / +5.5 ps | sign-off, each level |
+| flat timing across both levels, SS and FF | func: setup +31.7 ps (SS), hold +8.2 ps (FF); shift: see Implementation checks | `make check-flat` |
+| scan shift at 100 MHz, chains of at most 500 flops | 44 chains, 13,684 flops, longest 404, every chain shifts | `make check-scan-slice` |
 | inputs west, 400 ps; outputs east, 500 ps; clock at the middle of the south edge | met, budgets from the mean clock arrival | sign-off `sdc`, `slack` (slice) |
 | zero-delay tap latency at most 24 cycles, fixed | 24 in every run that measures it | bench, `latency_cycles` |
 | one sample per four cycles | 4.0 cycles per output beat | bench `workload` |
-| utilization 52% engine, 54% fading | 52.0% / 54.0% placed, 52.6% / 55.2% final | `make check-floorplans` |
+| utilization 52% engine, 54% fading | 52.5% / 55.2% final | `make check-floorplans` |
+| outlines (goals, locked at RTL freeze) | 10,704.8 / 5,634.4 / 71,688.8 um2 against 10,760 / 5,665 / 72,050 | sign-off `goals` |
 | channels between partitions at most 12 um | 11.970 to 11.994 um | `make check-floorplans` |
 | partitions M1 to M5, top to M7, M8 and M9 power | met | sign-off `routing`, floorplan check |
-| insertion at most 600 ps, skew at most 100 ps (flat) | 413.1 ps, 41.3 ps at SS | `make flat-slice` |
-| engine tap arrivals within 15 ps | 1.7 ps at SS, 1.1 ps at FF | `make taps-slice` |
-| hold buffers under 8% of cell area | 1.79% engine, 1.71% fading, 2.35% top | `make hold-share-LEVEL` |
-| idle standard-cell power at most 15% of full load, TT | 6.3% (3.54 of 55.8 mW) | `make check-power` |
-| SLVT at most 25% of cells | 8.5% overall (engine 9.3%, fading 2.4%, top 11.0%) | `make check-slvt` |
-| static IR drop 3% per rail (1% per partition, 2% top), 1.5 mW per SRAM | 0.43% engine, 0.24% fading; top 1.24% at its own cells but **4.74% (VDD) and 5.60% (VSS) at the engines' pins (open)** | sign-off `ir` |
-| DRC and LVS | no marker beyond a stock block's, LVS clean at every level | sign-off `drc`, `lvs` |
-| mutants: 26 of 30 and 14 of 20 | slice 26/30, 19/20; fading 29/30, 19/20; **engine 25/30 (open)**, 19/20 | sign-off `mutants` |
-| coverage 90% of lines and branches | 100% lines, 100% branches | sign-off `coverage` |
+| insertion at most 600 ps, skew at most 100 ps (flat) | 359.6 ps, 31.6 ps at SS; 213.8 ps, 41.4 ps at FF | `make check-flat` |
+| engine tap arrivals within 15 ps | see Implementation checks | `make check-taps` |
+| hold buffers under 8% of cell area | see Implementation checks | `make check-hold-share` |
+| idle standard-cell power at most 15% of full load, TT | 5.6% with input 0 running (3.07 of 54.8 mW), 4.5% parked with input 0 stopped (2.45 mW) | `make check-power` |
+| SLVT at most 25% of cells | 9.4% overall (engine 10.9%, fading 2.4%, top 6.9%) | `make check-slvt` |
+| static IR drop 3% per rail (0.6% per partition, 2.4% top), 1.5 mW per SRAM | engine 0.13% / 0.14%, fading 0.24% / 0.22%, top 1.85% / 1.98% (VDD / VSS, at the engines' pins); engine plus top 1.98% / 2.12% | sign-off `ir` |
+| DRC and LVS | engine and fading: no marker, LVS clean; slice: release run | sign-off `drc`, `lvs` |
+| mutants: 26 of 30 and 14 of 20 | engine 26/30, 19/20; fading 29/30, 19/20; **slice 25/30 (open)**, 18/20 | sign-off `mutants` |
+| coverage 90% of lines and branches | engine 99.5% / 98.8%, fading 100% / 100%, slice 99.8% / 99.5% | sign-off `coverage` |
 
-Timing figures rest on the SRAMs' typical-only views, derated by 10%, and
-are estimates in that respect. The DRC deck checks 36 windows of each die
-(a fifth at the top); the rest are unchecked.
+Timing and power figures rest on the SRAMs' typical-only views, derated by
+10%, and are estimates in that respect. The DRC deck checks 36 windows of
+each partition and a sample of the slice's; the rest are unchecked.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table; the bit-exact
-reference model and the coefficient design (L = 7, 0.055 dB and 0.44
-degrees worst error over the declared band); the RTL, frozen at commit
-`182597c`; the self-checking bench (ten runs) and its figures; the
-partitions and the top routed to GDS with their views, the scripted
-H-tree, flat timing, the project's own checks, CI, and `make signoff`.
+Closed: the specification, interface and review table, with the second
+review's cases 2 to 6 answered in the RTL, the model and the bench (rows
+S2 to S6); the bit-exact reference model and the coefficient design (L =
+7); the RTL; the self-checking bench (twelve runs), its inner probes and
+the RTL's own assertions; the partitions and the top routed to GDS with
+their views, the scripted H-tree, flat timing, the drop at the partitions'
+pins, the project's own checks, CI, `make signoff` and `make handoff`
+with the integration document.
 
-Open, each in `signoff/pending` with its figure and cause:
+Open:
 
-- `engine:mutants:all`: the bench catches 25 of the 30 mutants drawn from
-  the engine's RTL, against 26, after three rounds of stronger tests. The
-  five survivors change no output from the check's start state (a
-  redundant comparison bit, a clock gate's test enable, extra window loads
-  that reach no output beat, a reset that shows only from a random start).
-- `slice:ir:drop/VDD` and `drop/VSS`: 4.74% and 5.60% at the engines' pins
-  against 2%. The analysis draws each engine's current out of the middle
-  row of its M5 pins, so one row of via stacks carries it; the top's own
-  cells see 1.24%. A mesh change aimed at that row was not tried.
-- `slice:levels`: waits for the engine's run to pass.
+- `slice:mutants:all` (in `signoff/pending`): 25 of 30 caught against 26.
+  The survivors change no output beat (three keep a clock gate open, one
+  repeats reads, one inverts an address bit no window reads). The RTL's
+  assertions catch four of them, but the check strips assertions.
+- The engine's detailed route starts 1 track over on one global-route
+  edge at a bank corner; it routes with no marker (runs: Routing
+  overflow).
+- The slice's whole sign-off and the release runs come from `make
+  signoff` on a clean checkout (runs: Closure).
 
 ## Using it
 
@@ -82,11 +87,14 @@ checks, the model's self-test and flatness check, the engine through
 global and detailed placement with its layout, floorplan and equivalence
 checks, the fading partition's placement, and sign-off's early check on all
 three levels, and closes with a count of passed and failed steps. It takes
-about 13 minutes on a clean clone.
+about 15 minutes on a clean clone.
 
-`make signoff` rebuilds every level from a clean checkout to GDS (about 20
-minutes at three threads), then runs the sign-off command on the engine,
-the fading partition and the slice, one at a time, and our own checks.
+`make signoff` rebuilds every level from a clean checkout to GDS (about 15
+minutes at eight threads), then runs the sign-off command on the engine,
+the fading partition and the slice, one at a time, each into
+`build/signoff/LEVEL`, and our own checks; a level's step passes only on
+SIGNOFF PASS. `make handoff` writes the views for chip integration
+(Integration document).
 `make checks` runs our own checks alone (Implementation checks document).
 
 The project needs the installed sign-off command `signoff`, which is its

@@ -162,22 +162,27 @@ layout copy above now keeps a netlist and its report together.
 Latest results
 --------------
 
-These come from ``make checks`` on the final layouts in the build tree at
-commit 1fd407c, with the parasitics that the flow extracted. The
-partitions' layouts came from the flow of commit b225daa and the slice's
-from a later run of the flow of commit 6a745fd. The four-state reset ran
-on the RTL of commit e084605.
+These come from ``make checks`` on the final layouts of commit 7356f6a's
+scripts, with the parasitics that the flow extracted. The four-state reset
+first stopped on an assertion whose counts started unknown (runs:
+Closure), and passed once they restarted in reset; the figures below are
+from that second run.
 
 ==================  ======================================================  =======
 check               figure                                                  verdict
 ==================  ======================================================  =======
 scan shift          engine 8 chains of 294 and 295 flops, fading 8 of 403   pass
-                    and 404, slice 44 chains with 13,831 flops (the top's
-                    own 4 chains of 294)
+                    and 404, slice 44 chains with 13,684 flops
 four-state reset    every signal known from edge 4, none unknown after      pass
-idle power          standard cells 3.54 mW idle, 55.8 mW workload: 6.3%     pass
-                    (SRAMs 4.9 and 63.1 mW, left out)
-SLVT share          engine 9.3%, fading 2.4%, top 11.0%, slice 8.5%         pass
-utilization         engine 52.6%, fading 55.2%                              pass
+idle power          standard cells 3.07 mW idle and 2.45 mW parked, 54.8    pass
+                    mW workload: 5.6% and 4.5% (SRAMs 4.9 and 63.1 mW,
+                    left out)
+SLVT share          engine 10.9%, fading 2.4%, top 6.9%, slice 9.4%         pass
+utilization         engine 52.5%, fading 55.2%                              pass
 channels            11.970 to 11.994 um, six channels                       pass
+flat timing         func: setup +31.7 ps (SS), hold +8.2 ps (FF); shift:    pass
+                    +843.6 and +8.2 ps; insertion 359.6 ps and skew 31.6
+                    ps at SS, 213.8 and 41.4 ps at FF
+tap arrivals        engine taps within 0.7 ps at SS and 0.4 ps at FF        pass
+hold buffers        engine 1.36%, fading 1.71%, top 1.04% of cell area      pass
 ==================  ======================================================  =======

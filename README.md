@@ -30,7 +30,7 @@ layouts, and our own checks' from `make checks` on the same layouts.
 |---|---|---|
 | clock 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30/10 ps uncertainty | setup +34.9 / +50.1 / +120.0 ps (engine / fading / slice), TNS 0 | sign-off, each level |
 | hold at FF | +8.5 / +10.4 / +5.5 ps | sign-off, each level |
-| flat timing across both levels, SS and FF | func: setup +31.7 ps (SS), hold +8.2 ps (FF); shift: see Implementation checks | `make check-flat` |
+| flat timing across both levels, SS and FF | setup +31.7 ps (SS), hold +8.2 ps (FF) in func; +843.6 ps and +8.2 ps in shift | `make check-flat` |
 | scan shift at 100 MHz, chains of at most 500 flops | 44 chains, 13,684 flops, longest 404, every chain shifts | `make check-scan-slice` |
 | inputs west, 400 ps; outputs east, 500 ps; clock at the middle of the south edge | met, budgets from the mean clock arrival | sign-off `sdc`, `slack` (slice) |
 | zero-delay tap latency at most 24 cycles, fixed | 24 in every run that measures it | bench, `latency_cycles` |
@@ -40,8 +40,8 @@ layouts, and our own checks' from `make checks` on the same layouts.
 | channels between partitions at most 12 um | 11.970 to 11.994 um | `make check-floorplans` |
 | partitions M1 to M5, top to M7, M8 and M9 power | met | sign-off `routing`, floorplan check |
 | insertion at most 600 ps, skew at most 100 ps (flat) | 359.6 ps, 31.6 ps at SS; 213.8 ps, 41.4 ps at FF | `make check-flat` |
-| engine tap arrivals within 15 ps | see Implementation checks | `make check-taps` |
-| hold buffers under 8% of cell area | see Implementation checks | `make check-hold-share` |
+| engine tap arrivals within 15 ps | 0.7 ps at SS, 0.4 ps at FF | `make check-taps` |
+| hold buffers under 8% of cell area | 1.36% engine, 1.71% fading, 1.04% top | `make check-hold-share` |
 | idle standard-cell power at most 15% of full load, TT | 5.6% with input 0 running (3.07 of 54.8 mW), 4.5% parked with input 0 stopped (2.45 mW) | `make check-power` |
 | SLVT at most 25% of cells | 9.4% overall (engine 10.9%, fading 2.4%, top 6.9%) | `make check-slvt` |
 | static IR drop 3% per rail (0.6% per partition, 2.4% top), 1.5 mW per SRAM | engine 0.13% / 0.14%, fading 0.24% / 0.22%, top 1.85% / 1.98% (VDD / VSS, at the engines' pins); engine plus top 1.98% / 2.12% | sign-off `ir` |

@@ -72,31 +72,30 @@ Every link has the same split, so what tells one link from another is how
 much of its cycle is left once both sides are built. ``make link-slack``
 times the whole slice flat, as ``make flat-slice`` does, in functional
 mode, and reports the worst setup and hold slack of the paths through each
-link's partition pins. These figures come from the final layouts rebuilt
-at commit ``1de54fd`` and the run of ``make link-slack`` on 2026-12-20
-(20:46 UTC).
+link's partition pins. These figures come from the final layouts of commit 7356f6a's scripts and
+the run of ``make link-slack`` on 2026-12-21 (00:10 UTC).
 
 =============  =================  ====  =============  =========  =========  ========  ========
 link           direction          pins  partition's    setup SS   setup FF   hold SS   hold FF
                                         share (ps)
 =============  =================  ====  =============  =========  =========  ========  ========
-feed           top to engines     136   300, min 10    +201.1     +581.4     +189.5    +80.4
-configuration  top to engines     172   300, min 10    +224.9     +584.1     +169.1    +70.8
-gain points    top to engines     148   300, min 10    +589.7     +782.5     +109.1    +36.8
-results        engines to top     176   300, min -20   +414.3     +708.6     +100.3    +32.5
-frame marks    top to fading      2     300, min 10    +452.5     +700.2     +158.5    +82.0
-configuration  top to fading      43    300, min 10    +348.0     +650.4     +112.0    +59.8
-gain points    fading to top      37    300, min -20   +189.8     +606.5     +164.1    +64.9
-reset          top to partitions  5     300, min 10    +420.7     +694.3     +151.1    +58.9
+feed           top to engines     140   300, min 10    +354.2     +691.8     +97.1     +23.4
+configuration  top to engines     172   300, min 10    +378.9     +700.3     +100.2    +24.7
+gain points    top to engines     148   300, min 10    +650.3     +829.9     +89.7     +13.2
+results        engines to top     176   300, min -20   +466.5     +716.6     +82.6     +45.4
+frame marks    top to fading      2     300, min 10    +470.8     +723.2     +162.3    +78.9
+configuration  top to fading      43    300, min 10    +416.8     +693.7     +99.1     +46.5
+gain points    fading to top      37    300, min -20   +272.6     +632.7     +177.6    +78.2
+reset          top to partitions  5     300, min 10    +435.6     +707.7     +101.9    +23.6
 =============  =================  ====  =============  =========  =========  ========  ========
 
 The partition's share is its 30% of the period for setup and its hold
 budget (the ``-min`` of the port's delay), and the outside takes the other
-670 ps. Every link closes with room on both sides. The tightest in setup are the
-gain points leaving the fading partition and the input feeds into the
-engines, with about 190 and 200 ps at SS. Hold is least on the result
-buses at FF (+32.5 ps), one of the links between partitions of different
-insertion that the specification (Clock tree) expects to fail hold first.
+670 ps. Every link closes with room on both sides. The tightest in setup
+are the gain points leaving the fading partition, with about 270 ps at SS.
+Hold is least on the gain points into the engines at FF (+13.2 ps), one of
+the links between partitions of different insertion that the
+specification (Clock tree) expects to fail hold first.
 
 Clock latency of each side
 --------------------------

@@ -98,26 +98,26 @@ and FF (the middle of early and late), the partitions' register arrival
 behind it, and the top's registers, and fails when the four engine taps
 spread over the specification's 15 ps (``TAP_SPREAD_LIMIT``). This is the
 report on the final layout, with extracted parasitics, from the layouts
-rebuilt at commit ``1de54fd`` and the hand-off run at commit ``eecde69``
-on 2026-12-20 at 21:23 UTC (``make handoff``, which keeps it as
+of commit 7356f6a's scripts and their hand-off run on 2026-12-21 at
+00:05 UTC (``make handoff``, which keeps it as
 ``build/handoff/slice/convolver_slice.taps.txt``)::
 
-    partition    gate                     view                  SS tap   SS regs    FF tap   FF regs
-    u_engine_0   u_engine_gate_0.u_icg    tap_engine             169.2     367.4     100.2     213.9
-    u_engine_1   u_engine_gate_1.u_icg    tap_engine             168.5     366.7      99.7     213.5
-    u_engine_2   u_engine_gate_2.u_icg    tap_engine             169.3     367.6     100.2     214.0
-    u_engine_3   u_engine_gate_3.u_icg    tap_engine             168.6     366.9      99.8     213.6
-    u_fading     u_fading_gate.u_icg      fading_generator       212.8     371.9     113.5     202.6
+    partition      SS tap     SS regs    FF tap     FF regs
+    u_engine_0     168.4      325.8      99.8       200.1
+    u_engine_1     167.7      325.0      99.4       199.6
+    u_engine_2     168.2      325.5      99.7       199.9
+    u_engine_3     167.8      325.2      99.4       199.7
+    u_fading       165.5      324.5      89.8       179.0
 
-    SS: engine taps spread 0.8 ps (limit 15); top registers 350.6 to 386.9 ps, mean 361.0 ps, ...
-    FF: engine taps spread 0.5 ps (limit 15); top registers 199.9 to 243.1 ps, mean 210.6 ps, ...
+    SS: engine taps spread 0.7 ps (limit 15); top registers 303.8 to 320.9 ps, mean 312.8 ps, ...
+    FF: engine taps spread 0.4 ps (limit 15); top registers 165.4 to 183.0 ps, mean 175.4 ps, ...
 
-The four engine taps lie within 0.8 ps of each other at SS and 0.5 ps at
-FF, well inside the 15 ps. The fading tap comes 43.9 ps after the engine
-taps' mean at SS and 13.5 ps after it at FF. That offset is the four delay
-cells of its branch, and it puts the fading registers (371.9 and 202.6 ps)
-within 5 and 11 ps of the engines' registers. The top's own registers
-arrive 7.1 ps (SS) and 0.9 ps (FF) ahead of the partitions' mean.
+The four engine taps lie within 0.7 ps of each other at SS and 0.4 ps at
+FF, well inside the 15 ps. The fading tap comes 2.5 ps before the engine
+taps' mean at SS and 9.8 ps before it at FF, and its registers (324.5 and
+179.0 ps) lie within 1 ps of the engines' at SS and 21 ps at FF. The
+top's own registers arrive 12.4 ps (SS) and 20.3 ps (FF) ahead of the
+partitions' mean.
 ``make clock-excerpt`` prints these figures again from a new hand-off.
 
 ``make taps-fault-slice`` checks the report itself. It turns the east bar
@@ -138,26 +138,25 @@ mode constraints and the SRAMs' 10% derate, and reports slack, insertion
 and skew over the clock pins of all 13,903 registers and SRAMs. It fails
 on negative slack and on a missing file. The kit has one set of
 extraction rules, so one parasitics file per level serves both corners.
-The figures below are from the layouts rebuilt at commit ``1de54fd``
-(``make flat-slice``, 2026-12-20 21:07 UTC), and they equal those of
-the layouts before the rebuild.
+The figures below are from the final layouts of commit 7356f6a's scripts
+(``make check-flat``, 2026-12-20 23:58 UTC).
 
 =====  ======  =========  =========  =========  =========
 mode   corner  setup      hold       insertion  skew
 =====  ======  =========  =========  =========  =========
-func   SS      +23.3      +26.7      417.8      38.4
-func   FF      +283.1     +8.1       251.1      48.1
-shift  SS      +896.7     +26.7      417.8      38.4
-shift  FF      +943.5     +8.1       251.1      48.1
+func   SS      +31.7      +26.1      359.6      31.6
+func   FF      +347.8     +8.2       213.8      41.4
+shift  SS      +843.6     +26.1      359.6      31.6
+shift  FF      +915.0     +8.2       213.8      41.4
 =====  ======  =========  =========  =========  =========
 
 Insertion is the latest clock arrival at any of these pins and skew the
 spread of their arrivals, against the targets of 600 ps and 100 ps. The
-worst setup path lies inside the engines, from ``slot_gain_i`` into the
-complex gain's products, 6.5 ps worse than the engine's own sign-off
-reads alone. The worst hold path is one of the top's own, from the
-crossbar's bus register ``bus_q[42]`` into the output register
-``u_output_0.tdata[25]``.
+worst setup path lies inside the engines, through a tap's 43-bit drift
+adder from ``position[1]`` to ``position[30]``, 3.2 ps worse than the
+engine's own sign-off reads alone. The worst hold path also lies inside
+an engine, from a gain ramp's ``next_q`` into the gain point register
+``point_q``, 0.3 ps worse than alone.
 
 In shift mode ``scan_en`` holds every clock gate open through its test
 enable, and the timer then passes only the falling edge through the gate,
@@ -174,12 +173,12 @@ The chip feeds eight slices from its own tree and balances them at their
 ``clk`` pins, so what it needs of the slice is the insertion behind that
 pin. Every functional port of the slice is held by one of the top's own
 registers, and the port budgets count from those registers' mean arrival. That mean
-is the slice's insertion delay: 361.0 ps at SS and 210.6 ps at FF, a
-range of 150.4 ps over the corners. The top's registers spread around it
-from 350.6 to 386.9 ps at SS and from 199.9 to 243.1 ps at FF, and the
-slice's own Liberty view gives its clock pin a tree path of 330.5 to
-387.7 ps at SS and 187.8 to 246.4 ps at FF (early to late, at a 10 ps
-slew at the pin). Flat, the latest of all clock pins, the partitions'
+is the slice's insertion delay: 312.8 ps at SS and 175.4 ps at FF, a
+range of 137.4 ps over the corners. The top's registers spread around it
+from 303.8 to 320.9 ps at SS and from 165.4 to 183.0 ps at FF, and the
+slice's own Liberty view gives its clock pin a tree path of 286.6 to
+332.5 ps at SS and 158.8 to 207.9 ps at FF (at a 10 ps slew at the
+pin). Flat, the latest of all clock pins, the partitions'
 registers and SRAMs included, is the insertion in the table above. The
 figures come from the same hand-off as the tap report
 (``make clock-excerpt``), and the chip integration document gives them

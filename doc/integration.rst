@@ -94,16 +94,16 @@ partitions' chains, whose registers arrive within 11 ps of that mean.
 corner  mean arrival (ps)   the top's          Liberty clock tree path,
                             registers (ps)     at a 10 ps slew (ps)
 ======  ==================  =================  ==========================
-SS      361.0               350.6 to 386.9     330.5 to 387.7
-FF      210.6               199.9 to 243.1     187.8 to 246.4
+SS      312.8               303.8 to 320.9     286.6 to 332.5
+FF      175.4               165.4 to 183.0     158.8 to 207.9
 ======  ==================  =================  ==========================
 
-Over the corners the insertion runs from 210.6 ps (FF) to 361.0 ps (SS).
+Over the corners the insertion runs from 175.4 ps (FF) to 312.8 ps (SS).
 All eight slices are the same layout, so they see the same insertion at
 each corner. The chip's tree balances them by delivering the same arrival
-to every slice's ``clk`` pin. Figures are from the final layouts rebuilt
-at commit ``1de54fd`` and their hand-off at commit ``eecde69`` on
-2026-12-20 at 21:23 UTC (``make clock-excerpt``).
+to every slice's ``clk`` pin. Figures are from the final layouts of
+commit 7356f6a's scripts and their hand-off on 2026-12-21 at 00:05 UTC
+(``make clock-excerpt``).
 
 Port budgets
 ------------
@@ -122,7 +122,11 @@ ports                               budget                   SS max, min     FF 
 ``rst_n``                           1,000 ps from the pin    1,000           1,000
 ==================================  =======================  ==============  ==============
 
-The scan figures are those of functional mode. In shift mode the scan
+The resolved numbers in this table are from the hand-off of the earlier
+layouts of commit 1de54fd, whose insertion was 48 ps longer at SS; ``make
+handoff`` writes them again for every layout, and the SDC files of the
+final hand-off are the ones to use. The scan figures are those of
+functional mode. In shift mode the scan
 budgets scale with the 10 ns period (an input delay of 3,391.1 ps at SS,
 for example). The reference register's clock arrives at 330.9 to 391.1 ps
 at SS and 193.5 to 227.8 ps at FF, early to late, which is why the

@@ -187,27 +187,28 @@ Each bump is a 16 um pad over three M9 straps of its own rail.
 rail        layer   width  pitch      count  first strap's centre
 ==========  ======  =====  =========  =====  ===============================
 VDD, VSS    M9      2 um   6.666 um   36     x = 5.881 (VDD), 2.548 (VSS)
-VDD, VSS    M8      2 um   12 um      24/25  y = 10.080 (VDD), 4.080 (VSS)
+VDD, VSS    M8      2 um   12 um      21/22  y = 10.080 (VDD), 4.080 (VSS)
+VDD, VSS    M8      0.48   3 um       14/12  the partitions' middle rows
 VDD, VSS    M5      0.12   5.4 um     45     x = 2.472 (VDD), 2.280 (VSS)
             M1, M2  0.018  0.54 um    546    the rows' rails
 ==========  ======  =====  =========  =====  ===============================
 
 The partitions take their supply through their own M5 straps (0.12 um,
-5.4 um apart for each rail), which the mesh reaches by via stacks from M8.
-The strap figures are read from the layout by ``make handoff``
-(``convolver_slice.supply.txt``). The supply mesh of the slice and of the
-partitions is still being reworked, with finer M5 straps in the
-partitions and more M6 and M8 straps at the top, so these figures must be
-taken again from the final hand-off.
+3.6 um apart for each rail in the engine and 5.4 um in the fading
+partition), which the mesh reaches by via stacks from M8. Narrow M8
+straps run across the middle of each row of partitions, with a stack at
+every partition pin of their rail (Floorplan, Power). The strap figures
+are read from the final layout by ``make handoff``
+(``convolver_slice.supply.txt``, hand-off of 2026-12-21 00:05 UTC).
 
 On sign-off's workload the slice draws 160.3 mW, 229 mA on each rail at
 0.7 V, or about 5.7 mA a bump when the 40 bumps of a rail share it
 evenly. The four engines take 146 mW of it. The mesh is sized for 220 mW.
 The slice's static drop limit is 3% of each rail (21 mV), split into 2.4%
 (16.8 mV) for the top and 0.6% (4.2 mV) for each partition. The
-partitions' own runs read 0.43% (engine) and 0.24% (fading). The top's
-own cells see 1.24%, but sign-off's analysis finds 4.74% on VDD and 5.60%
-on VSS at the engines' pins, so the drop is still open (Slice sign-off
+partitions' own runs read 0.13% / 0.14% (engine) and 0.24% / 0.22%
+(fading) on VDD / VSS, and the top reads 1.85% / 1.98% at the engines'
+pins, the worst place in the slice, so every share holds (Closure
 record).
 
 Estimates

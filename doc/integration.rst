@@ -201,9 +201,9 @@ every partition pin of their rail (Floorplan, Power). The strap figures
 are read from the final layout by ``make handoff``
 (``convolver_slice.supply.txt``, hand-off of 2026-12-21 00:05 UTC).
 
-On sign-off's workload the slice draws 160.3 mW, 229 mA on each rail at
-0.7 V, or about 5.7 mA a bump when the 40 bumps of a rail share it
-evenly. The four engines take 146 mW of it. The mesh is sized for 220 mW.
+On sign-off's workload the slice draws 157.7 mW, 225 mA on each rail at
+0.7 V, or about 5.6 mA a bump when the 40 bumps of a rail share it
+evenly. The four engines take 144.6 mW of it. The mesh is sized for 220 mW.
 The slice's static drop limit is 3% of each rail (21 mV), split into 2.4%
 (16.8 mV) for the top and 0.6% (4.2 mV) for each partition. The
 partitions' own runs read 0.13% / 0.14% (engine) and 0.24% / 0.22%

@@ -78,3 +78,28 @@ Own checks
 The four-state reset check first stopped on the new reads-per-frame
 assertion, whose counts started unknown from a four-state start. The
 counts now restart in reset (assertions only).
+
+Sign-off from a clean checkout
+------------------------------
+
+``make signoff`` ran on a fresh clone of commit 7356f6a, with an empty
+build folder, from 23:53 to about 02:00 UTC. The layouts took 12 minutes.
+Each level's run then went to ``build/signoff/LEVEL``::
+
+    SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fading: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN slice (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults
+
+The record check passed at both partitions and at the slice, so the
+clean build's figures equal those recorded from the working tree's runs
+within 2%. At the slice the deck's DRC ran on 150 of the die's 750
+windows (53 minutes) and found nothing. Its mutant check gave the same
+25 of 30 with the same survivors.
+
+=========  ==========  ==========  ===========  ============  ===========
+level      setup (ps)  hold (ps)   power (mW)   mutants       verdict
+=========  ==========  ==========  ===========  ============  ===========
+engine     +34.9       +8.5        36.16        26/30, 19/20  PASS
+fading     +50.1       +10.4       9.18         29/30, 19/20  PASS
+slice      +120.0      +5.5        157.66       25/30, 18/20  OPEN
+=========  ==========  ==========  ===========  ============  ===========

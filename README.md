@@ -11,18 +11,16 @@ top, with 38 SRAM macros.
 
 ![Routed slice: four tap engines in a 2x2 array, the fading partition below, the H-tree trunk and bar in the channels](doc/images/slice.png)
 
-**Status: not signed off.** Every level is routed and streamed to GDS from
-the RTL that answers the second design review. The engine's and the fading
-partition's whole sign-off runs say SIGNOFF PASS. The slice passes every
-check that its last run covered (timing, drop, power, routing, clocks,
-budgets among them) but misses the mutant bar, 25 of 30 caught against 26,
-which stands in `signoff/pending` with its cause. Its DRC deck, LVS, gate
-simulation and equivalence checks on the final layout come from the
-release run of `make signoff` on a clean checkout, which the closure
-record reports. The figures below come from the layouts built by the
-scripts of commit `7356f6a` (runs: Closure), the sign-off figures from the
-engine's and fading partition's whole runs and the slice's run on those
-layouts, and our own checks' from `make checks` on the same layouts.
+**Status: not signed off.** One `make signoff` on a clean checkout of
+commit `7356f6a` rebuilt every level to GDS and ran the sign-off command
+on each (runs: Closure). The engine and the fading partition say SIGNOFF
+PASS. The slice says SIGNOFF OPEN: it passes 29 checks, its deck's DRC,
+LVS, timing, drop, levels and record among them, and misses only the
+mutant bar, 25 of 30 caught against 26, which stands in `signoff/pending`
+with its cause after three attempts. The figures below come from that
+run and from the same layouts built in the working tree by the scripts
+of commit `7356f6a` (runs: Closure); our own checks' are from `make
+checks` on those layouts.
 
 ## Targets and results
 
@@ -45,13 +43,13 @@ layouts, and our own checks' from `make checks` on the same layouts.
 | idle standard-cell power at most 15% of full load, TT | 5.6% with input 0 running (3.07 of 54.8 mW), 4.5% parked with input 0 stopped (2.45 mW) | `make check-power` |
 | SLVT at most 25% of cells | 9.4% overall (engine 10.9%, fading 2.4%, top 6.9%) | `make check-slvt` |
 | static IR drop 3% per rail (0.6% per partition, 2.4% top), 1.5 mW per SRAM | engine 0.13% / 0.14%, fading 0.24% / 0.22%, top 1.85% / 1.98% (VDD / VSS, at the engines' pins); engine plus top 1.98% / 2.12% | sign-off `ir` |
-| DRC and LVS | engine and fading: no marker, LVS clean; slice: release run | sign-off `drc`, `lvs` |
+| DRC and LVS | no marker beyond a stock block's, LVS clean at every level | sign-off `drc`, `lvs` |
 | mutants: 26 of 30 and 14 of 20 | engine 26/30, 19/20; fading 29/30, 19/20; **slice 25/30 (open)**, 18/20 | sign-off `mutants` |
 | coverage 90% of lines and branches | engine 99.5% / 98.8%, fading 100% / 100%, slice 99.8% / 99.5% | sign-off `coverage` |
 
 Timing and power figures rest on the SRAMs' typical-only views, derated by
-10%, and are estimates in that respect. The DRC deck checks 36 windows of
-each partition and a sample of the slice's; the rest are unchecked.
+10%, and are estimates in that respect. The DRC deck checks a sample of
+windows of each die (150 of the slice's 750); the rest are unchecked.
 
 ## What is closed and what is open
 
@@ -73,8 +71,9 @@ Open:
 - The engine's detailed route starts 1 track over on one global-route
   edge at a bank corner; it routes with no marker (runs: Routing
   overflow).
-- The slice's whole sign-off and the release runs come from `make
-  signoff` on a clean checkout (runs: Closure).
+- Release 1.0: the partitions' release runs follow the clean-checkout
+  sign-off (runs: Closure); the slice can't pass its release bars while
+  a row stays open, so the design is not signed off.
 
 ## Using it
 

@@ -83,8 +83,9 @@ Sign-off from a clean checkout
 ------------------------------
 
 ``make signoff`` ran on a fresh clone of commit 7356f6a, with an empty
-build folder, from 23:53 to about 02:00 UTC. The layouts took 12 minutes.
-Each level's run then went to ``build/signoff/LEVEL``::
+build folder and an empty home folder, from 23:53 to 01:33 UTC (100
+minutes). The layouts took 12 minutes. Each level's run then went to
+``build/signoff/LEVEL``::
 
     SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS fading: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -103,3 +104,21 @@ engine     +34.9       +8.5        36.16        26/30, 19/20  PASS
 fading     +50.1       +10.4       9.18         29/30, 19/20  PASS
 slice      +120.0      +5.5        157.66       25/30, 18/20  OPEN
 =========  ==========  ==========  ===========  ============  ===========
+
+Our own checks then passed on the clean build, every one of them: scan
+shift through every chain of each level, the four-state reset, idle power
+running and parked, SLVT, utilization, channels, flat timing in both
+modes at SS and FF, tap arrivals and the hold buffers' share. The make
+step of the slice's run fails, as it must for a verdict short of PASS::
+
+    FAIL  signoff-slice   (build/checks/logs/signoff-slice.log)
+    pass  check-scan-engine
+    ...
+    pass  check-hold-share
+
+Release runs
+------------
+
+On the same clean build, ``signoff run signoff/engine.toml --release``
+says SIGNOFF PASS with 29 checks passed. The slice's release bars allow
+nothing open, so its pending mutant row keeps it from a release verdict.

@@ -119,6 +119,12 @@ step of the slice's run fails, as it must for a verdict short of PASS::
 Release runs
 ------------
 
-On the same clean build, ``signoff run signoff/engine.toml --release``
-says SIGNOFF PASS with 29 checks passed. The slice's release bars allow
-nothing open, so its pending mutant row keeps it from a release verdict.
+On the same clean build, ``signoff run signoff/LEVEL.toml --release``
+says SIGNOFF PASS for the engine and for the fading partition, with 29
+checks passed each. The slice's release bars allow nothing open, so its
+pending mutant row keeps it from a release verdict. Its release run was
+started at 01:59 UTC on the same build; this record has no result of it.
+
+Release 1.0 is commit 7356f6a, from which the clean-checkout run rebuilt
+every layout, with the slice's mutant score open: the design is not
+signed off.

@@ -71,9 +71,10 @@ Open:
 - The engine's detailed route starts 1 track over on one global-route
   edge at a bank corner; it routes with no marker (runs: Routing
   overflow).
-- Release 1.0: the partitions' release runs follow the clean-checkout
-  sign-off (runs: Closure); the slice can't pass its release bars while
-  a row stays open, so the design is not signed off.
+- Release 1.0 is commit `7356f6a`, cut from the clean-checkout run with
+  the slice's mutant row open. The engine's and the fading partition's
+  release runs (`--release`) say SIGNOFF PASS; the slice's release bars
+  allow nothing open (runs: Closure).
 
 ## Using it
 

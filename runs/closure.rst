@@ -122,8 +122,11 @@ Release runs
 On the same clean build, ``signoff run signoff/LEVEL.toml --release``
 says SIGNOFF PASS for the engine and for the fading partition, with 29
 checks passed each. The slice's release bars allow nothing open, so its
-pending mutant row keeps it from a release verdict. Its release run was
-started at 01:59 UTC on the same build; this record has no result of it.
+pending mutant row keeps it from a release verdict. Its release run on
+the same build (01:59 to 02:50 UTC) passed every other check and failed
+on that row alone, as the bars require::
+
+    SIGNOFF FAIL slice (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
 
 Release 1.0 is commit 7356f6a, from which the clean-checkout run rebuilt
 every layout, with the slice's mutant score open: the design is not

@@ -73,7 +73,8 @@ Open:
   overflow).
 - Release 1.0 is commit `7356f6a`, cut from the clean-checkout run with
   the slice's mutant row open. The engine's and the fading partition's
-  release runs (`--release`) say SIGNOFF PASS; the slice's release bars
+  release runs (`--release`) say SIGNOFF PASS. The slice's release run
+  passes 29 checks and fails on the mutant score alone, since its bars
   allow nothing open (runs: Closure).
 
 ## Using it

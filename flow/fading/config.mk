@@ -14,6 +14,7 @@ export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0
 export TAP_ROW_MIN = 14
 export SUPPLY_STRAP_PITCH = 5.4
+export SUPPLY_STRAP_SPACING = 0.072
 
 # Pins
 export PIN_CLOCK = clk

@@ -6,27 +6,42 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# Macros stand on the site grid in x and on the M4 tracks of their pins in
-# y, rounded so that they stay inside the core
+# The coefficient RAM stands on the site grid in x, and every macro on the
+# M4 tracks of its pins in y, rounded so that it stays inside the core
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
 set track [[[ord::get_db_tech] findLayer M4] getPitch]
 
 # History banks in a row along the north edge, in pairs whose pin edges (the
-# left edge in R0) face a shared access channel, so the west bank is mirrored
+# left edge in R0) face a shared access channel, so the west bank is mirrored.
+# The pin edges stand on the global router's gcell grid (ROUTER_GCELL from the
+# origin), and the channel is a whole number of gcells wide, so that no gcell
+# at a channel's mouth lies partly under a bank: such a gcell keeps only part
+# of its vertical tracks, and the nets that leave the channel crowd there.
 set banks [instances_of fakeregfile_128x64 8]
 set bank_master [[lindex $banks 0] getMaster]
 set bank_width [$bank_master getWidth]
 set bank_height [$bank_master getHeight]
+set gcell [expr {round($::env(ROUTER_GCELL) * $dbu)}]
 set channel [expr {round($::env(BANK_CHANNEL) * $dbu)}]
+if {$channel % $gcell != 0} {
+    error "BANK_CHANNEL $::env(BANK_CHANNEL) is not a whole number of gcells of $::env(ROUTER_GCELL)"
+}
 set pair_width [expr {2 * $bank_width + $channel}]
 set space [expr {([$core dx] - 4 * $pair_width) / 5}]
+set pair_pitch [snap [expr {$pair_width + $space}] 0 $gcell floor]
+set margin [expr {([$core dx] - 3 * $pair_pitch - $pair_width) / 2}]
+set first_edge [snap [expr {[$core xMin] + $margin + $bank_width}] 0 $gcell round]
 set row_y [snap [expr {[$core yMax] - $bank_height}] 0 $track floor]
 
 for {set pair 0} {$pair < 4} {incr pair} {
-    set pair_x [expr {[$core xMin] + $space + $pair * ($pair_width + $space)}]
-    place_block [lindex $banks [expr {2 * $pair}]] [snap $pair_x 0 $site ceil] $row_y MY
-    place_block [lindex $banks [expr {2 * $pair + 1}]] \
-        [snap [expr {$pair_x + $bank_width + $channel}] 0 $site ceil] $row_y R0
+    set pin_edge [expr {$first_edge + $pair * $pair_pitch}]
+    set west_x [expr {$pin_edge - $bank_width}]
+    set east_x [expr {$pin_edge + $channel}]
+    if {$west_x < [$core xMin] || $east_x + $bank_width > [$core xMax]} {
+        error "bank pair $pair does not fit in the core on the gcell grid"
+    }
+    place_block [lindex $banks [expr {2 * $pair}]] $west_x $row_y MY
+    place_block [lindex $banks [expr {2 * $pair + 1}]] $east_x $row_y R0
 }
 
 # Coefficient RAM on the west edge under the row, its pins facing the datapath

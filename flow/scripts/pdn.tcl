@@ -10,7 +10,7 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(SUPPLY_STRAP_PITCH) -offset 1.2
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing $::env(SUPPLY_STRAP_SPACING) -pitch $::env(SUPPLY_STRAP_PITCH) -offset 1.2
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 

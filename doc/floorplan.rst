@@ -199,7 +199,8 @@ M8 straps                  2 um wide, 12 um apart for each rail, VDD and VSS 6 u
 M5 to M8 via stacks        at every crossing of a rail's M5 and M8 straps, five rows
                            of cuts
 M5 straps, top             0.12 um wide, 5.4 um apart for each rail
-M5 straps, engine          0.12 um wide, 3.6 um apart for each rail (28 pins a rail)
+M5 straps, engine          0.12 um wide, 3.6 um apart for each rail, VDD 1.8 um from
+                           VSS (28 pins a rail)
 M5 straps, fading          0.12 um wide, 5.4 um apart for each rail (20 pins a rail)
 =========================  ==========================================================
 

@@ -282,3 +282,67 @@ tracks). The corners of the central channels stay at their capacity, so
 the final engine starts its detailed route 1 track over on one edge. The
 real cure is more vertical room at the channel mouths, which the bank row
 placement would have to give, and was not tried.
+
+The bank corners and the datapath
+---------------------------------
+
+Cause
+~~~~~
+
+The engine's global-route grid has gcells of 0.57 um from the origin.
+The banks stood on the site grid, so the pin edge of each bank fell inside
+a gcell column (bank 4's edge at x = 60.794 um in the column from 60.42 to
+60.99 um). That gcell keeps the vertical tracks of its part outside the
+bank only, and every net that leaves the channel down the pin edge wants
+exactly that column: the edge below it had a capacity of 9 on M3 and a
+demand of 10. A wider channel (7.2 um) only moved the same partial column
+to another bank.
+
+Fix and runs
+~~~~~~~~~~~~
+
+Each change was judged at global route on the netlist of commit a853d3f,
+in a scratch build of its own, and the last one reached sign-off's slack,
+electrical, clock and drop checks:
+
+=====  ==================  ===========  ===========  =====  ============  ==========================================
+run    bank pin edges      M5 straps    placer aim   slew   final global  where the last edge was
+                                                     margin route
+=====  ==================  ===========  ===========  =====  ============  ==========================================
+old    site grid, 7.0 um   pairs        1.0          0      1 on 1        bank 4's corner, M3 (9 used 10)
+A      gcell grid, 7.41    pairs        1.0          0      1 on 1        (63.27, 36.48), interpolator adders, under
+                                                                          a VSS and VDD strap pair
+B      gcell grid, 7.41    alternating  1.0          0      1 on 1        (57.57, 54.15), under the window logic
+C      gcell grid, 7.41    pairs        0.95         0      1 on 1        (62.70, 34.77), interpolator adders
+D      gcell grid, 7.41    alternating  0.95         0      0             none; sign-off's electrical check then
+                                                                          failed on one slew (below)
+E      gcell grid, 7.41    alternating  0.95         10%    1 on 1        (60.99, 34.20), interpolator adders
+F      gcell grid, 7.41    alternating  0.90         10%    0             none (tightest area 98%)
+=====  ==================  ===========  ===========  =====  ============  ==========================================
+
+* Banks on the gcell grid (run A). The pin edges now stand on gcell
+  boundaries and each channel is 13 gcells wide (7.41 um), so no gcell at
+  a channel's mouth lies partly under a bank. The bank corners left the
+  congestion report for good, and the last edge moved into the datapath.
+* Alternating straps (runs B, D). Each rail keeps an M5 strap every 3.6 um,
+  but the VDD strap now stands 1.8 um from the VSS strap instead of
+  0.19 um, so a gcell holds the via stacks down to the rails of one strap
+  at most. Run A's last edge was a gcell that held the stacks of a pair.
+* The placer's aim (runs C to F). Global placement swells cells where
+  its own route estimate crowds, until demand is at the aim. At 1.0 its
+  estimate ended with the top 1% of gcells 4% over, and the repairs after
+  the tree and after global routing (up to 2,150 resized cells and 130 to
+  280 hold buffers) then added demand in the same spots, the full adders
+  of the interpolators' multipliers. 0.90 leaves that room.
+* Slew margin (runs E, F). Run D's routed layout failed sign-off's slew
+  limit on one net: the low write-mask half, one inverter driving 64 pins
+  of banks 0 and 1, came out at 0.329 ns against 0.32 at SS. The router's
+  own final report showed it too (-13.7 ps). Slew is now repaired to 90%
+  of the limit on the estimated wires, which splits that net. With the
+  margin alone (run E) the repairs' extra buffers brought one edge back,
+  which the aim of 0.90 then cleared (run F).
+
+Run F is the flow of commit 52081c5. Its global route has no overflow at
+any of its four steps, the detailed route has no marker, and the engine's
+global route now starts from 263 tracks over on 234 edges before its
+extra iterations, against 371 on 306 before.

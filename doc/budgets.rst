@@ -72,30 +72,32 @@ Every link has the same split, so what tells one link from another is how
 much of its cycle is left once both sides are built. ``make link-slack``
 times the whole slice flat, as ``make flat-slice`` does, in functional
 mode, and reports the worst setup and hold slack of the paths through each
-link's partition pins. These figures come from the final layouts of commit 7356f6a's scripts and
-the run of ``make link-slack`` on 2026-12-21 (00:10 UTC).
+link's partition pins. These figures come from the final layouts of commit 52081c5's scripts and
+the run of ``make link-slack`` on 2026-12-21 (04:55 UTC).
 
 =============  =================  ====  =============  =========  =========  ========  ========
 link           direction          pins  partition's    setup SS   setup FF   hold SS   hold FF
                                         share (ps)
 =============  =================  ====  =============  =========  =========  ========  ========
-feed           top to engines     140   300, min 10    +354.2     +691.8     +97.1     +23.4
-configuration  top to engines     172   300, min 10    +378.9     +700.3     +100.2    +24.7
-gain points    top to engines     148   300, min 10    +650.3     +829.9     +89.7     +13.2
-results        engines to top     176   300, min -20   +466.5     +716.6     +82.6     +45.4
-frame marks    top to fading      2     300, min 10    +470.8     +723.2     +162.3    +78.9
-configuration  top to fading      43    300, min 10    +416.8     +693.7     +99.1     +46.5
-gain points    fading to top      37    300, min -20   +272.6     +632.7     +177.6    +78.2
-reset          top to partitions  5     300, min 10    +435.6     +707.7     +101.9    +23.6
+feed           top to engines     140   300, min 10    +353.8     +671.7     +79.1     +22.1
+configuration  top to engines     172   300, min 10    +324.7     +650.6     +95.7     +33.5
+gain points    top to engines     148   300, min 10    +591.5     +795.5     +80.0     +19.0
+results        engines to top     176   300, min -20   +443.4     +719.1     +123.2    +50.1
+frame marks    top to fading      2     300, min 10    +485.6     +723.6     +130.4    +63.6
+configuration  top to fading      43    300, min 10    +449.9     +709.1     +73.1     +34.9
+gain points    fading to top      37    300, min -20   +176.9     +599.4     +212.0    +92.0
+reset          top to partitions  5     300, min 10    +376.0     +675.0     +81.7     +20.2
 =============  =================  ====  =============  =========  =========  ========  ========
 
 The partition's share is its 30% of the period for setup and its hold
 budget (the ``-min`` of the port's delay), and the outside takes the other
 670 ps. Every link closes with room on both sides. The tightest in setup
-are the gain points leaving the fading partition, with about 270 ps at SS.
-Hold is least on the gain points into the engines at FF (+13.2 ps), one of
-the links between partitions of different insertion that the
-specification (Clock tree) expects to fail hold first.
+are the gain points leaving the fading partition, with about 177 ps at SS
+(273 ps on the layouts before the engine's routing fix, when the fading
+partition's tap came 2.5 ps before the engines' and not 44 ps after:
+Clock tree). Hold is least on the gain points into the engines at FF
+(+19.0 ps), one of the links between partitions of different insertion
+that the specification (Clock tree) expects to fail hold first.
 
 Clock latency of each side
 --------------------------
@@ -115,12 +117,14 @@ to the registers, as sign-off measures them:
 =============  ========  ========  =============
 partition      SS (ps)   FF (ps)   skew (ps)
 =============  ========  ========  =============
-tap engine     190.5     105.4     8.4
+tap engine     193.0     107.9     8.3
 fading         159.4     87.2      7.1
 =============  ========  ========  =============
 
 For the same arrival at their clock pins, the fading partition's registers
-are thus clocked 31 ps (SS) and 18 ps (FF) before an engine's.
+are thus clocked 34 ps (SS) and 21 ps (FF) before an engine's. These are
+sign-off's figures for the engine of commit 52081c5's scripts and for the
+fading partition, whose layout did not change.
 
 Scan enable
 -----------

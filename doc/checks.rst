@@ -162,27 +162,28 @@ layout copy above now keeps a netlist and its report together.
 Latest results
 --------------
 
-These come from ``make checks`` on the final layouts of commit 7356f6a's
-scripts, with the parasitics that the flow extracted. The four-state reset
-first stopped on an assertion whose counts started unknown (runs:
-Closure), and passed once they restarted in reset; the figures below are
-from that second run.
+These come from ``make checks`` on the final layouts of commit 52081c5's
+scripts (the engine's layout of the run record Routing overflow, and the
+slice laid out again on its views), with the parasitics that the flow
+extracted, run in the working tree on 2026-12-21 at 04:00 UTC. The
+clean-checkout run of the runs record Closure repeats them.
 
 ==================  ======================================================  =======
 check               figure                                                  verdict
 ==================  ======================================================  =======
-scan shift          engine 8 chains of 294 and 295 flops, fading 8 of 403   pass
-                    and 404, slice 44 chains with 13,684 flops
+scan shift          engine 8 chains, 2,317 flops, longest 290; fading 8     pass
+                    chains, 3,231 flops, longest 404; slice 44 chains with
+                    13,684 flops
 four-state reset    every signal known from edge 4, none unknown after      pass
-idle power          standard cells 3.07 mW idle and 2.45 mW parked, 54.8    pass
+idle power          standard cells 3.07 mW idle and 2.46 mW parked, 55.1    pass
                     mW workload: 5.6% and 4.5% (SRAMs 4.9 and 63.1 mW,
                     left out)
-SLVT share          engine 10.9%, fading 2.4%, top 6.9%, slice 9.4%         pass
+SLVT share          engine 12.9%, fading 2.4%, top 6.2%, slice 10.9%        pass
 utilization         engine 52.5%, fading 55.2%                              pass
 channels            11.970 to 11.994 um, six channels                       pass
-flat timing         func: setup +31.7 ps (SS), hold +8.2 ps (FF); shift:    pass
-                    +843.6 and +8.2 ps; insertion 359.6 ps and skew 31.6
-                    ps at SS, 213.8 and 41.4 ps at FF
-tap arrivals        engine taps within 0.7 ps at SS and 0.4 ps at FF        pass
-hold buffers        engine 1.36%, fading 1.71%, top 1.04% of cell area      pass
+flat timing         func: setup +30.6 ps (SS), hold +9.0 ps (FF); shift:    pass
+                    +858.1 and +9.0 ps; insertion 410.2 ps and skew 59.2
+                    ps at SS, 236.3 and 49.4 ps at FF
+tap arrivals        engine taps within 0.5 ps at SS and 0.3 ps at FF        pass
+hold buffers        engine 1.54%, fading 1.71%, top 1.89% of cell area      pass
 ==================  ======================================================  =======

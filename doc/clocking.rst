@@ -98,25 +98,26 @@ and FF (the middle of early and late), the partitions' register arrival
 behind it, and the top's registers, and fails when the four engine taps
 spread over the specification's 15 ps (``TAP_SPREAD_LIMIT``). This is the
 report on the final layout, with extracted parasitics, from the layouts
-of commit 7356f6a's scripts and their hand-off run on 2026-12-21 at
-00:05 UTC (``make handoff``, which keeps it as
+of commit 52081c5's scripts and their hand-off run on 2026-12-21 at
+04:37 UTC (``make handoff``, which keeps it as
 ``build/handoff/slice/convolver_slice.taps.txt``)::
 
     partition      SS tap     SS regs    FF tap     FF regs
-    u_engine_0     168.4      325.8      99.8       200.1
-    u_engine_1     167.7      325.0      99.4       199.6
-    u_engine_2     168.2      325.5      99.7       199.9
-    u_engine_3     167.8      325.2      99.4       199.7
-    u_fading       165.5      324.5      89.8       179.0
+    u_engine_0     167.9      366.4      99.5       216.6
+    u_engine_1     167.5      365.9      99.2       216.2
+    u_engine_2     167.9      366.5      99.5       216.6
+    u_engine_3     167.7      366.2      99.3       216.4
+    u_fading       212.2      371.3      113.2      202.3
 
-    SS: engine taps spread 0.7 ps (limit 15); top registers 303.8 to 320.9 ps, mean 312.8 ps, ...
-    FF: engine taps spread 0.4 ps (limit 15); top registers 165.4 to 183.0 ps, mean 175.4 ps, ...
+    SS: engine taps spread 0.5 ps (limit 15); top registers 327.2 to 340.2 ps, mean 335.7 ps, ...
+    FF: engine taps spread 0.3 ps (limit 15); top registers 178.5 to 195.9 ps, mean 191.2 ps, ...
 
-The four engine taps lie within 0.7 ps of each other at SS and 0.4 ps at
-FF, well inside the 15 ps. The fading tap comes 2.5 ps before the engine
-taps' mean at SS and 9.8 ps before it at FF, and its registers (324.5 and
-179.0 ps) lie within 1 ps of the engines' at SS and 21 ps at FF. The
-top's own registers arrive 12.4 ps (SS) and 20.3 ps (FF) ahead of the
+The four engine taps lie within 0.5 ps of each other at SS and 0.3 ps at
+FF, well inside the 15 ps. The fading tap comes 44.4 ps after the engine
+taps' mean at SS and 13.8 ps after it at FF, since the fading partition's
+own tree is shorter than the engine's, and its registers (371.3 and
+202.3 ps) lie within 5 ps of the engines' at SS and 14 ps at FF. The
+top's own registers arrive 31.6 ps (SS) and 22.4 ps (FF) ahead of the
 partitions' mean.
 ``make clock-excerpt`` prints these figures again from a new hand-off.
 
@@ -138,25 +139,33 @@ mode constraints and the SRAMs' 10% derate, and reports slack, insertion
 and skew over the clock pins of all 13,903 registers and SRAMs. It fails
 on negative slack and on a missing file. The kit has one set of
 extraction rules, so one parasitics file per level serves both corners.
-The figures below are from the final layouts of commit 7356f6a's scripts
-(``make check-flat``, 2026-12-20 23:58 UTC).
+The figures below are from the final layouts of commit 52081c5's scripts
+(``make check-flat``, 2026-12-21 about 04:05 UTC).
 
 =====  ======  =========  =========  =========  =========
 mode   corner  setup      hold       insertion  skew
 =====  ======  =========  =========  =========  =========
-func   SS      +31.7      +26.1      359.6      31.6
-func   FF      +347.8     +8.2       213.8      41.4
-shift  SS      +843.6     +26.1      359.6      31.6
-shift  FF      +915.0     +8.2       213.8      41.4
+func   SS      +30.6      +29.0      410.2      59.2
+func   FF      +297.8     +9.0       236.3      49.4
+shift  SS      +858.1     +29.0      410.2      59.2
+shift  FF      +924.7     +9.0       236.3      49.4
 =====  ======  =========  =========  =========  =========
 
 Insertion is the latest clock arrival at any of these pins and skew the
 spread of their arrivals, against the targets of 600 ps and 100 ps. The
-worst setup path lies inside the engines, through a tap's 43-bit drift
-adder from ``position[1]`` to ``position[30]``, 3.2 ps worse than the
-engine's own sign-off reads alone. The worst hold path also lies inside
-an engine, from a gain ramp's ``next_q`` into the gain point register
-``point_q``, 0.3 ps worse than alone.
+worst setup path lies inside the engines, from a coefficient register
+into the interpolator's first product (``coefficients[1]`` to
+``product[0][24]``), 5.6 ps worse than the engine's own sign-off reads
+alone. The worst hold path is the top's, a scan path between two
+configuration registers (``cfg_data[71]`` to ``cfg_data[114]``, +9.0 ps),
+and the worst inside an engine is 0.1 ps behind it, between two
+interpolator product registers. Against the layouts before the engine's
+routing fix (runs: Routing overflow), insertion rose from 359.6 to
+410.2 ps at SS: the engine's own tree, built by the same settings on the
+new placement, came out with five levels and 109 buffers where it had
+seven and 139, its view's clock tree path grew from about 140 to about
+170 ps, and the top's trees are delayed to match. Skew rose from 31.6 to
+59.2 ps with it; we have not traced which pins make the new spread.
 
 In shift mode ``scan_en`` holds every clock gate open through its test
 enable, and the timer then passes only the falling edge through the gate,
@@ -173,11 +182,11 @@ The chip feeds eight slices from its own tree and balances them at their
 ``clk`` pins, so what it needs of the slice is the insertion behind that
 pin. Every functional port of the slice is held by one of the top's own
 registers, and the port budgets count from those registers' mean arrival. That mean
-is the slice's insertion delay: 312.8 ps at SS and 175.4 ps at FF, a
-range of 137.4 ps over the corners. The top's registers spread around it
-from 303.8 to 320.9 ps at SS and from 165.4 to 183.0 ps at FF, and the
-slice's own Liberty view gives its clock pin a tree path of 286.6 to
-332.5 ps at SS and 158.8 to 207.9 ps at FF (at a 10 ps slew at the
+is the slice's insertion delay: 335.7 ps at SS and 191.2 ps at FF, a
+range of 144.5 ps over the corners. The top's registers spread around it
+from 327.2 to 340.2 ps at SS and from 178.5 to 195.9 ps at FF, and the
+slice's own Liberty view gives its clock pin a tree path of 311.6 to
+380.6 ps at SS and 172.9 to 228.9 ps at FF (at a 10 ps slew at the
 pin). Flat, the latest of all clock pins, the partitions'
 registers and SRAMs included, is the insertion in the table above. The
 figures come from the same hand-off as the tap report

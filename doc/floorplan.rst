@@ -228,9 +228,13 @@ at 1.9 mA each, where 19 pins carried 2.7 mA. The finer straps take 5% of
 the engine's M5 routing resource, as the global router counts it. The
 fading partition keeps its 5.4 um, since its pins carry 0.65 mA each.
 
-With this grid sign-off reads 1.87% (13.1 mV) on VDD and 2.01% (14.1 mV)
+With this grid sign-off reads 1.83% (12.8 mV) on VDD and 1.98% (13.9 mV)
 on VSS at the engines' pins, 0.63% at the fading partition's pins and at
-most 1.44% at the top's own cells, against the top's share of 2.4%. The
-engine's own runs read 0.13% and 0.14%, so its pins see 2.15% in all on
-VSS, against the 3% for the slice. The run record Static drop at the
+most 1.17% at the top's own cells, against the top's share of 2.4% (the
+slice's run on the layouts of commit 52081c5's scripts; the split by
+instance is read from its voltage files). The engine's own runs read
+0.20% and 0.26%, so its pins see 2.24% in all on VSS, against the 3% for
+the slice. The engine read 0.13% and 0.14% with its two rails' straps
+side by side, before they were set 1.8 um apart (run record Routing
+overflow). The run record Static drop at the
 partitions' pins gives the runs and the grid that came before.

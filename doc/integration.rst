@@ -88,21 +88,22 @@ balanced to the partitions' mean register arrival (Clock tree document).
 The registers behind every functional port are the top's own, so the
 slice's insertion delay is their mean arrival, from which all port
 budgets count. The scan ports of chains 4 to 43 lead straight to the
-partitions' chains, whose registers arrive within 11 ps of that mean.
+partitions' chains, whose registers arrive 30 to 36 ps after that mean
+at SS.
 
 ======  ==================  =================  ==========================
 corner  mean arrival (ps)   the top's          Liberty clock tree path,
                             registers (ps)     at a 10 ps slew (ps)
 ======  ==================  =================  ==========================
-SS      312.8               303.8 to 320.9     286.6 to 332.5
-FF      175.4               165.4 to 183.0     158.8 to 207.9
+SS      335.7               327.2 to 340.2     311.6 to 380.6
+FF      191.2               178.5 to 195.9     172.9 to 228.9
 ======  ==================  =================  ==========================
 
-Over the corners the insertion runs from 175.4 ps (FF) to 312.8 ps (SS).
+Over the corners the insertion runs from 191.2 ps (FF) to 335.7 ps (SS).
 All eight slices are the same layout, so they see the same insertion at
 each corner. The chip's tree balances them by delivering the same arrival
 to every slice's ``clk`` pin. Figures are from the final layouts of
-commit 7356f6a's scripts and their hand-off on 2026-12-21 at 00:05 UTC
+commit 52081c5's scripts and their hand-off on 2026-12-21 at 04:37 UTC
 (``make clock-excerpt``).
 
 Port budgets
@@ -115,22 +116,21 @@ as the hand-off SDC writes them, they become:
 ==================================  =======================  ==============  ==============
 ports                               budget                   SS max, min     FF max, min
 ==================================  =======================  ==============  ==============
-``s_axis_*`` inputs                 400 ps after the mean    791.1, 730.9    627.8, 593.5
-``tready`` and ``m_axis_*``         500 ps before, 0 after   169.1, -391.1   306.5, -227.8
-``scan_in``, ``scan_en``            30% of the period after  691.1, 330.9    527.8, 193.5
-``scan_out``                        30% before, 0 after      -30.9, -391.1   106.5, -227.8
+``s_axis_*`` inputs                 400 ps after the mean    762.0, 709.4    605.5, 577.0
+``tready`` and ``m_axis_*``         500 ps before, 0 after   190.6, -362.0   323.0, -205.5
+``scan_in``, ``scan_en``            30% of the period after  662.0, 309.4    505.5, 177.0
+``scan_out``                        30% before, 0 after      -9.4, -362.0    123.0, -205.5
 ``rst_n``                           1,000 ps from the pin    1,000           1,000
 ==================================  =======================  ==============  ==============
 
-The resolved numbers in this table are from the hand-off of the earlier
-layouts of commit 1de54fd, whose insertion was 48 ps longer at SS; ``make
-handoff`` writes them again for every layout, and the SDC files of the
-final hand-off are the ones to use. The scan figures are those of
-functional mode. In shift mode the scan
-budgets scale with the 10 ns period (an input delay of 3,391.1 ps at SS,
-for example). The reference register's clock arrives at 330.9 to 391.1 ps
-at SS and 193.5 to 227.8 ps at FF, early to late, which is why the
-resolved numbers stand 17 to 30 ps off the mean. Every input is driven by
+The resolved numbers are those of the hand-off SDC files of the final
+layouts (``make handoff``, 2026-12-21 04:37 UTC, commit 52081c5's
+scripts), which are the ones to use. The scan figures are those of
+functional mode. In shift mode the scan budgets scale with the 10 ns
+period (an input delay of 3,362.0 ps at SS, for example). The reference
+register's clock arrives at 309.4 to 362.0 ps at SS and 177.0 to 205.5 ps
+at FF, early to late, which is why the resolved numbers stand 14 to 26 ps
+off the mean. Every input is driven by
 a BUFx4 of the kit in our constraints, and every output carries 10 fF.
 
 Reset
@@ -199,17 +199,17 @@ partition), which the mesh reaches by via stacks from M8. Narrow M8
 straps run across the middle of each row of partitions, with a stack at
 every partition pin of their rail (Floorplan, Power). The strap figures
 are read from the final layout by ``make handoff``
-(``convolver_slice.supply.txt``, hand-off of 2026-12-21 00:05 UTC).
+(``convolver_slice.supply.txt``, hand-off of 2026-12-21 04:37 UTC).
 
-On sign-off's workload the slice draws 157.7 mW, 225 mA on each rail at
+On sign-off's workload the slice draws 157.8 mW, 225 mA on each rail at
 0.7 V, or about 5.6 mA a bump when the 40 bumps of a rail share it
-evenly. The four engines take 144.6 mW of it. The mesh is sized for 220 mW.
+evenly. The four engines take 144.7 mW of it. The mesh is sized for 220 mW.
 The slice's static drop limit is 3% of each rail (21 mV), split into 2.4%
 (16.8 mV) for the top and 0.6% (4.2 mV) for each partition. The
-partitions' own runs read 0.13% / 0.14% (engine) and 0.24% / 0.22%
-(fading) on VDD / VSS, and the top reads 1.85% / 1.98% at the engines'
-pins, the worst place in the slice, so every share holds (Closure
-record).
+partitions' own runs read 0.20% / 0.26% (engine) and 0.24% / 0.22%
+(fading) on VDD / VSS, and the top reads 1.83% / 1.98% at the engines'
+pins, the worst place in the slice, so every share holds (runs record
+Closure).
 
 Estimates
 ---------

@@ -69,6 +69,9 @@ slice    M8 middle rows             sign-off        +107.6  0     +9.3   1 on 1 
 engine   new RTL, 8 um band         sign-off        +34.9   0     +8.5   1 on 1       0, 0   5,392   Closure
 fading   new RTL (same layout)      sign-off        +50.1   0     +10.4  0            0, 0   2,923   Closure
 slice    new RTL, all of the above  sign-off        +120.0  0     +5.5   0            0, --  49,706  Closure
+engine   banks on the gcell grid,   sign-off        +36.2   0     +8.4   0            0, 0   5,389   Routing overflow
+         alternating straps
+slice    on that engine             sign-off        +34.7   0     +7.6   0            0, 0   49,713  Closure
 =======  =========================  ==============  ======  ====  =====  ===========  =====  ======  =====================
 
 The clock trees, their settings and the hold buffers are in the record
@@ -78,8 +81,12 @@ The two rows of the supply fix reached only sign-off's drop, power and
 DRC checks, so their WNS, TNS and hold are the router's. The slice's
 deck had not finished on that row's layout.
 
-The last three rows are the layouts of commit 7356f6a's scripts (the
-RTL's logic as of 2086c04), from the whole runs of the engine and the
-fading partition (both SIGNOFF PASS) and, for the slice, a run of every
-check but the deck's DRC, LVS, mutants, gate simulation, equivalence,
-RTL, crossings and macros (record Closure).
+The three rows before the last two are the layouts of commit 7356f6a's
+scripts (the RTL's logic as of 2086c04), from the whole runs of the
+engine and the fading partition (both SIGNOFF PASS) and, for the slice, a
+run of every check but the deck's DRC, LVS, mutants, gate simulation,
+equivalence, RTL, crossings and macros (record Closure). The last two
+rows are the layouts of commit 52081c5's scripts on the same RTL, from
+the clean-checkout run of commit 74a32cc: the engine's SIGNOFF PASS and
+the slice's SIGNOFF OPEN on its mutant score alone, the deck's DRC and
+LVS clean (record Closure, Second round).

@@ -70,7 +70,10 @@ reads, and one inverts an address bit of a word that no window reads.
 Assertions in the RTL now check the gating and read rules and catch four
 of them when planted by hand (Verification, RTL assertions), but the
 mutant check strips assertions, and its proofs of no change stay
-undecided, also with four times the usual time. The row stays open.
+undecided. The row stays open. (This record first said that the proofs
+stayed undecided also with four times the usual time. The proof commands
+of that run show the usual limit of 20 s of CPU, and a later run with
+``patience = 16`` kept the same limit: see Second round.)
 
 Own checks
 ----------
@@ -131,3 +134,151 @@ on that row alone, as the bars require::
 Release 1.0 is commit 7356f6a, from which the clean-checkout run rebuilt
 every layout, with the slice's mutant score open: the design is not
 signed off.
+
+Second round
+============
+
+This round took up what the first left open: the engine's global route,
+which still started its detailed route 1 track over on one edge, and
+the slice's mutant score.
+
+The engine's routing
+--------------------
+
+The cause and the runs are in the record Routing overflow (The bank
+corners and the datapath). Commit 52081c5 puts the banks' pin edges on
+the router's gcell grid with channels of 13 gcells, sets the two rails'
+M5 straps 1.8 um apart, aims global placement at 90% of routing demand
+and repairs slew to 90% of its limit. The engine's global route now has
+no overflow at any step, and its detailed route no marker. The RTL and
+the netlist did not change.
+
+The engine's views changed with its layout, so the slice was synthesized
+and laid out again on them (4,657 cells after synthesis, 4,677 before),
+as every step does when its inputs' content changes. The fading
+partition's layout did not change.
+
+=================================  ==============  ==============
+figure                             first round     second round
+=================================  ==============  ==============
+engine setup at SS (ps)            +34.9           +36.2
+engine hold at FF (ps)             +8.5            +8.4
+engine hold buffers, share         1.36%           1.54%
+engine drop, VDD / VSS             0.13% / 0.14%   0.20% / 0.26%
+engine global-route overflow       1 on 1          0
+engine clock tree path (view, SS)  about 140 ps    about 170 ps
+slice setup at SS (ps)             +120.0          +34.7
+slice hold at FF (ps)              +5.5            +7.6
+slice drop at the engines' pins    1.85% / 1.98%   1.83% / 1.98%
+engine plus top, VDD / VSS         1.98% / 2.12%   2.03% / 2.24%
+flat insertion / skew at SS (ps)   359.6 / 31.6    410.2 / 59.2
+flat setup SS / hold FF (ps)       +31.7 / +8.2    +30.6 / +9.0
+slice power (mW)                   157.66          157.81
+=================================  ==============  ==============
+
+Two figures moved the wrong way, and both still meet their targets:
+
+* The slice's setup slack fell from +120.0 to +34.7 ps. Its worst path is
+  the top's own: from the crossbar's ``frame_delay[9]`` through the
+  engines' sum and output 0's accumulator to ``acc_q[24]``, 887 ps of
+  logic, most of it full adders. The slice was synthesized again on the
+  engine's new views, and synthesis itself gave this path 2 ps to spare
+  (5 ps before); the layout then gained less on it than on the last
+  netlist. Launch and capture hang on the same branch of the top's tree,
+  and sign-off credits back the common part (44.5 ps).
+* The engine's own clock tree, built by the same settings on the new
+  placement, came out with five levels and 109 buffers where it had seven
+  and 139, and about 30 ps longer. The top's trees are delayed to match,
+  so the flat insertion rose by 51 ps at SS, and the flat skew from 31.6
+  to 59.2 ps; we have not traced which pins make the new spread. The
+  slice's insertion at its clock pin is now 335.7 ps at SS and 191.2 ps
+  at FF (Clock tree document).
+
+The engine's drop rose from 0.13% / 0.14% to 0.20% / 0.26% with the
+straps set apart, still under its 0.6%.
+
+The slice's mutants
+-------------------
+
+The draw comes from the RTL, which did not change, so the slice's mutant
+check draws the same thirty and keeps the same five survivors. We looked
+at each again, for a run that could show it:
+
+* ``fading_write`` stuck at 1 in the fading gate's hold keeps the fading
+  partition clocked. Its registers change only on a configuration write
+  or at a segment boundary while it runs, so extra edges change nothing.
+* ``engine_pending`` never cleared keeps an engine clocked while frames
+  flow. With its taps disabled, the engine records no sample and
+  produces zero terms; its sample index moves on, but every window is
+  read relative to it and the fill count restarts at the next enable.
+* ``engine_seen`` set by a write ends an engine's gate hold a boundary
+  early. That shows only where no tap of that engine is enabled or in
+  effect and the fading partition does not run, and there a commit left
+  waiting changes a disabled tap's delay or rate, which the next enable's
+  own commit replaces.
+* ``prefetch`` stuck at 1 repeats slot 0's window read in every idle
+  cycle. The launch state changes only on a configuration write (which
+  already launches a read) or in the frame's first three cycles, which
+  the fourth cycle's read follows, and no sample is written between.
+* The address bit of bank 5 in engine 2 differs only when the window's
+  rotation is 6 or 7, where bank 5 is not needed and gets no read enable.
+
+By this reading of the RTL none can reach an output, so no bench can catch
+them (no proof of ours stands behind the reading); the RTL's own
+assertions, which the check strips, catch four. The check replaces a
+survivor that a proof shows to change no output, but its proofs are cut
+at 20 s of CPU each. A run with ``patience = 16`` (``signoff run`` on a
+scratch configuration that includes ``signoff/slice.toml``, ``--only
+mutants``, its own output folder) wrote the same ``--cpu=20`` into every
+proof command, so patience does not lengthen them, and the run was
+stopped. The first round's note that the proofs stayed undecided with
+four times the usual time was wrong in that respect: that run's proof
+commands also show 20 s. The address-bit survivor changes only an idle
+RAM pin, which the check sets aside for a kit RAM's pin names, but its
+own analysis reported a change in the first cycle, and it stays a
+survivor; we did not look into why. The row stays in ``signoff/pending``
+with these reasons.
+
+Sign-off from a clean checkout
+------------------------------
+
+``make signoff`` ran on a fresh clone of commit 74a32cc, with an empty
+build folder and an empty home folder, from 04:31 to 06:18 UTC (106
+minutes; the layouts took about 8). Each level's run went to
+``build/signoff/LEVEL``::
+
+    SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fading: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN slice (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults
+
+The record check passed at every level: the clean build's figures equal
+those recorded from the working tree's runs (commit 74a32cc), since the
+flow repeats them. At the slice the deck's DRC ran on 150 of the die's
+750 windows (56 minutes) and found nothing beyond the rules that stock
+blocks break. Its mutant check gave the same 25 of 30 with the same five
+survivors.
+
+=========  ==========  ==========  ===========  ============  ===========
+level      setup (ps)  hold (ps)   power (mW)   mutants       verdict
+=========  ==========  ==========  ===========  ============  ===========
+engine     +36.2       +8.4        36.17        26/30, 19/20  PASS
+fading     +50.1       +10.4       9.18         29/30, 19/20  PASS
+slice      +34.7       +7.6        157.81       25/30, 18/20  OPEN
+=========  ==========  ==========  ===========  ============  ===========
+
+Our own checks then passed on the clean build, every one of them, with
+the figures of the Implementation checks document: scan shift through
+every chain of each level, the four-state reset, idle power running and
+parked (5.6% and 4.5%), SLVT (10.9%), utilization, channels, flat timing
+in both modes at SS and FF (+30.6 ps setup, +9.0 ps hold; insertion
+410.2 ps, skew 59.2 ps), tap arrivals and the hold buffers' share. The
+make step of the slice's run fails, as it must for a verdict short of
+PASS::
+
+    FAIL  signoff-slice   (build/checks/logs/signoff-slice.log)
+    pass  check-scan-engine
+    ...
+    pass  check-hold-share
+
+CI (``.ci/run`` on a fresh clone of commit 74a32cc with an empty home
+folder) passed 13 of 13 steps in 11 minutes 34 seconds.

@@ -12,23 +12,23 @@ top, with 38 SRAM macros.
 ![Routed slice: four tap engines in a 2x2 array, the fading partition below, the H-tree trunk and bar in the channels](doc/images/slice.png)
 
 **Status: not signed off.** One `make signoff` on a clean checkout of
-commit `7356f6a` rebuilt every level to GDS and ran the sign-off command
-on each (runs: Closure). The engine and the fading partition say SIGNOFF
-PASS. The slice says SIGNOFF OPEN: it passes 29 checks, its deck's DRC,
-LVS, timing, drop, levels and record among them, and misses only the
-mutant bar, 25 of 30 caught against 26, which stands in `signoff/pending`
-with its cause after three attempts. The figures below come from that
-run and from the same layouts built in the working tree by the scripts
-of commit `7356f6a` (runs: Closure); our own checks' are from `make
-checks` on those layouts.
+commit `74a32cc` rebuilt every level to GDS and ran the sign-off command
+on each (runs: Closure, Second round). The engine and the fading
+partition say SIGNOFF PASS. The slice says SIGNOFF OPEN: it passes every
+check, its deck's DRC, LVS, timing, drop, levels and record among them,
+but the mutant bar, 25 of 30 caught against 26, which stands in
+`signoff/pending` with its cause. The figures below come from that run
+and from the same layouts built in the working tree by the scripts of
+commit `52081c5` (runs: Closure, Second round); our own checks' are from
+`make checks` on those layouts.
 
 ## Targets and results
 
 | target (the specification's) | result | run |
 |---|---|---|
-| clock 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30/10 ps uncertainty | setup +34.9 / +50.1 / +120.0 ps (engine / fading / slice), TNS 0 | sign-off, each level |
-| hold at FF | +8.5 / +10.4 / +5.5 ps | sign-off, each level |
-| flat timing across both levels, SS and FF | setup +31.7 ps (SS), hold +8.2 ps (FF) in func; +843.6 ps and +8.2 ps in shift | `make check-flat` |
+| clock 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30/10 ps uncertainty | setup +36.2 / +50.1 / +34.7 ps (engine / fading / slice), TNS 0 | sign-off, each level |
+| hold at FF | +8.4 / +10.4 / +7.6 ps | sign-off, each level |
+| flat timing across both levels, SS and FF | setup +30.6 ps (SS), hold +9.0 ps (FF) in func; +858.1 ps and +9.0 ps in shift | `make check-flat` |
 | scan shift at 100 MHz, chains of at most 500 flops | 44 chains, 13,684 flops, longest 404, every chain shifts | `make check-scan-slice` |
 | inputs west, 400 ps; outputs east, 500 ps; clock at the middle of the south edge | met, budgets from the mean clock arrival | sign-off `sdc`, `slack` (slice) |
 | zero-delay tap latency at most 24 cycles, fixed | 24 in every run that measures it | bench, `latency_cycles` |
@@ -37,12 +37,13 @@ checks` on those layouts.
 | outlines (goals, locked at RTL freeze) | 10,704.8 / 5,634.4 / 71,688.8 um2 against 10,760 / 5,665 / 72,050 | sign-off `goals` |
 | channels between partitions at most 12 um | 11.970 to 11.994 um | `make check-floorplans` |
 | partitions M1 to M5, top to M7, M8 and M9 power | met | sign-off `routing`, floorplan check |
-| insertion at most 600 ps, skew at most 100 ps (flat) | 359.6 ps, 31.6 ps at SS; 213.8 ps, 41.4 ps at FF | `make check-flat` |
-| engine tap arrivals within 15 ps | 0.7 ps at SS, 0.4 ps at FF | `make check-taps` |
-| hold buffers under 8% of cell area | 1.36% engine, 1.71% fading, 1.04% top | `make check-hold-share` |
-| idle standard-cell power at most 15% of full load, TT | 5.6% with input 0 running (3.07 of 54.8 mW), 4.5% parked with input 0 stopped (2.45 mW) | `make check-power` |
-| SLVT at most 25% of cells | 9.4% overall (engine 10.9%, fading 2.4%, top 6.9%) | `make check-slvt` |
-| static IR drop 3% per rail (0.6% per partition, 2.4% top), 1.5 mW per SRAM | engine 0.13% / 0.14%, fading 0.24% / 0.22%, top 1.85% / 1.98% (VDD / VSS, at the engines' pins); engine plus top 1.98% / 2.12% | sign-off `ir` |
+| global routing without overflow before detailed routing | engine, fading and slice: no overflow at any step of the global route, at the platform's reserve | the flow's global route (runs: Routing overflow) |
+| insertion at most 600 ps, skew at most 100 ps (flat) | 410.2 ps, 59.2 ps at SS; 236.3 ps, 49.4 ps at FF | `make check-flat` |
+| engine tap arrivals within 15 ps | 0.5 ps at SS, 0.3 ps at FF | `make check-taps` |
+| hold buffers under 8% of cell area | 1.54% engine, 1.71% fading, 1.89% top | `make check-hold-share` |
+| idle standard-cell power at most 15% of full load, TT | 5.6% with input 0 running (3.07 of 55.1 mW), 4.5% parked with input 0 stopped (2.46 mW) | `make check-power` |
+| SLVT at most 25% of cells | 10.9% overall (engine 12.9%, fading 2.4%, top 6.2%) | `make check-slvt` |
+| static IR drop 3% per rail (0.6% per partition, 2.4% top), 1.5 mW per SRAM | engine 0.20% / 0.26%, fading 0.24% / 0.22%, top 1.83% / 1.98% (VDD / VSS, at the engines' pins); engine plus top 2.03% / 2.24% | sign-off `ir` |
 | DRC and LVS | no marker beyond a stock block's, LVS clean at every level | sign-off `drc`, `lvs` |
 | mutants: 26 of 30 and 14 of 20 | engine 26/30, 19/20; fading 29/30, 19/20; **slice 25/30 (open)**, 18/20 | sign-off `mutants` |
 | coverage 90% of lines and branches | engine 99.5% / 98.8%, fading 100% / 100%, slice 99.8% / 99.5% | sign-off `coverage` |
@@ -59,23 +60,28 @@ S2 to S6); the bit-exact reference model and the coefficient design (L =
 7); the RTL; the self-checking bench (twelve runs), its inner probes and
 the RTL's own assertions; the partitions and the top routed to GDS with
 their views, the scripted H-tree, flat timing, the drop at the partitions'
-pins, the project's own checks, CI, `make signoff` and `make handoff`
-with the integration document.
+pins, global routing with no overflow at any level, the project's own
+checks, CI, `make signoff` and `make handoff` with the integration
+document.
 
 Open:
 
 - `slice:mutants:all` (in `signoff/pending`): 25 of 30 caught against 26.
-  The survivors change no output beat (three keep a clock gate open, one
-  repeats reads, one inverts an address bit no window reads). The RTL's
-  assertions catch four of them, but the check strips assertions.
-- The engine's detailed route starts 1 track over on one global-route
-  edge at a bank corner; it routes with no marker (runs: Routing
-  overflow).
-- Release 1.0 is commit `7356f6a`, cut from the clean-checkout run with
-  the slice's mutant row open. The engine's and the fading partition's
-  release runs (`--release`) say SIGNOFF PASS. The slice's release run
-  passes 29 checks and fails on the mutant score alone, since its bars
-  allow nothing open (runs: Closure).
+  The five survivors change no output beat by our reading of the RTL (two
+  keep a clock gate open longer, one ends an engine's gate hold a
+  boundary early while its taps are all off, one repeats reads, one
+  inverts an address bit of a bank that gets no read enable then). The
+  RTL's assertions catch four of them, but the check strips assertions,
+  and its proofs of no change are cut at 20 s each, which `patience`
+  does not lengthen. By that reading no bench can catch them, and the
+  design and the draw stay as they are, so the slice cannot reach
+  SIGNOFF PASS on this check as it stands (runs: Closure, Second round).
+- The slice's setup slack fell from +120.0 to +34.7 ps when it was laid
+  out again on the engine's new views; its worst path is the top's own
+  adder path into output 0's accumulator (runs: Closure, Second round).
+- Release 1.0 is commit `7356f6a`, cut from the first clean-checkout run
+  with the slice's mutant row open. The layouts of this README's figures
+  are newer (commit `52081c5`'s scripts) and have had no release run.
 
 ## Using it
 
@@ -90,7 +96,7 @@ checks, the fading partition's placement, and sign-off's early check on all
 three levels, and closes with a count of passed and failed steps. It takes
 about 15 minutes on a clean clone.
 
-`make signoff` rebuilds every level from a clean checkout to GDS (about 15
+`make signoff` rebuilds every level from a clean checkout to GDS (about 8
 minutes at eight threads), then runs the sign-off command on the engine,
 the fading partition and the slice, one at a time, each into
 `build/signoff/LEVEL`, and our own checks; a level's step passes only on

@@ -282,3 +282,18 @@ PASS::
 
 CI (``.ci/run`` on a fresh clone of commit 74a32cc with an empty home
 folder) passed 13 of 13 steps in 11 minutes 34 seconds.
+
+Release runs
+~~~~~~~~~~~~
+
+On the same clean build, ``signoff run signoff/LEVEL.toml --release``
+says SIGNOFF PASS for the engine (06:06 to 06:22 UTC) and for the fading
+partition (06:26 to 06:38 UTC), with 29 checks passed each. The slice's
+release run was not made this round: its release bars allow nothing open,
+so the pending mutant row fails it by rule, as the first round's release
+run showed.
+
+Release 1.1 is commit 74a32cc (tagged ``v1.1``), from which the
+clean-checkout run rebuilt every layout, with the slice's mutant score
+open: the design is not signed off. Later commits are documents and
+records.

@@ -79,9 +79,12 @@ Open:
 - The slice's setup slack fell from +120.0 to +34.7 ps when it was laid
   out again on the engine's new views; its worst path is the top's own
   adder path into output 0's accumulator (runs: Closure, Second round).
-- Release 1.0 is commit `7356f6a`, cut from the first clean-checkout run
-  with the slice's mutant row open. The layouts of this README's figures
-  are newer (commit `52081c5`'s scripts) and have had no release run.
+- Release 1.1 is commit `74a32cc` (tag `v1.1`), cut from this README's
+  clean-checkout run with the slice's mutant row open. The engine's and
+  the fading partition's release runs (`--release`) on that build say
+  SIGNOFF PASS; the slice's release run was not made, since its open row
+  fails it by rule (runs: Closure, Second round). Release 1.0 was commit
+  `7356f6a`.
 
 ## Using it
 

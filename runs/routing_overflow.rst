@@ -346,3 +346,20 @@ Run F is the flow of commit 52081c5. Its global route has no overflow at
 any of its four steps, the detailed route has no marker, and the engine's
 global route now starts from 263 tracks over on 234 edges before its
 extra iterations, against 371 on 306 before.
+
+=================================  ==================  ==================
+engine figure                      before (7356f6a)    after (52081c5)
+=================================  ==================  ==================
+global route, final                1 on 1              0
+router's setup / hold, 6_final     +31.2 / +8.9 ps     +27.0 / +9.9 ps
+sign-off setup / hold              +34.9 / +8.5 ps     +36.2 / +8.4 ps
+hold buffers, share                1.36%               1.54%
+slew over the limit (sign-off)     none                none (one net before
+                                                       the margin, run D)
+design area (router)               5,392 um2           5,389 um2
+drop, VDD / VSS                    0.13% / 0.14%       0.20% / 0.26%
+=================================  ==================  ==================
+
+The sign-off figures are from the whole runs of each layout (record
+Closure), the router's from ``make report-stage-engine``. The drop rose
+with the straps set apart and stays under the partition's 0.6%.

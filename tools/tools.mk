@@ -36,16 +36,19 @@ level_top = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[
 build/hash/synth-%.sha: FORCE
 	@$(call content_stamp,$@,$(DESIGNS)/$*.json constraints/$*.sdc tools/synth.tcl $(call level_files,$*))
 
+# $(1): top, $(2): name, $(3): output folder, $(4): sources, $(5): SDC
+synth_run = SYNTH_TOP=$(1) SYNTH_NAME=$(2) SYNTH_OUT=$(3) \
+	SYNTH_SOURCES="$(4)" SYNTH_SDC=$(5) \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_THREADS=$(THREADS) SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
+	$(SYNTH_TOOL) tools/synth.tcl > $(3)/synth.log 2>&1 \
+		|| { tail -20 $(3)/synth.log; exit 1; }; \
+	grep -E "FLOW-04[0-9]" $(3)/synth.log
+
 build/synth/%/netlist.stamp: build/hash/synth-%.sha
 	rm -rf build/synth/$*
 	mkdir -p build/synth/$*
-	SYNTH_TOP=$(call level_top,$*) SYNTH_NAME=$* SYNTH_OUT=build/synth/$* \
-	SYNTH_SOURCES="$(call level_files,$*)" SYNTH_SDC=constraints/$*.sdc \
-	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	SYNTH_THREADS=$(THREADS) SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
-	$(SYNTH_TOOL) tools/synth.tcl > build/synth/$*/synth.log 2>&1 \
-		|| { tail -20 build/synth/$*/synth.log; exit 1; }
-	grep -E "FLOW-04[0-9]" build/synth/$*/synth.log
+	$(call synth_run,$(call level_top,$*),$*,build/synth/$*,$(call level_files,$*),constraints/$*.sdc)
 	touch $@
 
 # The layout flow on the router, from the synthesized netlist
@@ -58,21 +61,24 @@ ORFS_TOOLS := OPENROAD_EXE=$(PNR_TOOL_EXE) NUM_CORES=$(THREADS)
 EQUIV_DIR = $(realpath build)/equiv/$(1)
 EQUIV_BUDGET_S := 3600
 
+# $(1): top, $(2): sources, $(3): output folder
+equiv_reference = rm -rf $(3) && mkdir -p $(3) && \
+	$(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+		--remove-port scan_out -o $(3)/reference.v \
+		$(2) > $(3)/reference.log 2>&1 \
+		|| { tail -20 $(3)/reference.log; exit 1; }
+
 build/equiv/%/reference.stamp: build/synth/%/netlist.stamp
-	rm -rf build/equiv/$*/golden && mkdir -p build/equiv/$*/golden
-	$(SYNTH_TOOL) ref --top $(call level_top,$*) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
-		--remove-port scan_out -o build/equiv/$*/golden/reference.v \
-		$(call level_files,$*) > build/equiv/$*/golden/reference.log 2>&1 \
-		|| { tail -20 build/equiv/$*/golden/reference.log; exit 1; }
+	$(call equiv_reference,$(call level_top,$*),$(call level_files,$*),build/equiv/$*/golden)
 	touch $@
 
-build/equiv/%/job.yaml: build/equiv/%/reference.stamp
-	rm -rf build/equiv/$*/stages && cp -r build/synth/$*/stages build/equiv/$*/stages
+# $(1): top, $(2): synthesis stages, $(3): equivalence folder
+equiv_job = rm -rf $(3)/stages && cp -r $(2) $(3)/stages && \
 	{ echo "input_paths:"; \
 	  echo "  - ['golden/reference.v', 'golden/reference.v.boxes']"; \
 	  echo "  - ['layout/netlist.v', 'golden/reference.v.boxes']"; \
-	  echo "verilog_design1_top: '$(call level_top,$*)'"; \
-	  echo "verilog_design2_top: '$(call level_top,$*)'"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
 	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
@@ -83,7 +89,10 @@ build/equiv/%/job.yaml: build/equiv/%/reference.stamp
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
 	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'equiv.log'"; } > $@
+	  echo "log_file: 'equiv.log'"; } > $(3)/job.yaml
+
+build/equiv/%/job.yaml: build/equiv/%/reference.stamp
+	$(call equiv_job,$(call level_top,$*),build/synth/$*/stages,build/equiv/$*)
 
 # $(1): level, $(2): the layout netlist
 define equiv_run

@@ -92,6 +92,16 @@ every frame in flight and any configuration packet in progress, and
 restarts frame numbering: the first sample beat afterwards is frame 0 and a
 segment boundary. Memory contents (coefficients, sine table, filter state)
 are kept. Output beats resume only for frames that start after the reset.
+
+A reset can arrive while the fading partition is computing a segment's
+points, and then some taps' filter state has been advanced and the others'
+has not. With sample beats every four cycles, tap t's state for the segment
+is written at edge B + 12 + 14t, where B is the edge that takes the
+boundary's sample beat. If ``rst_n`` is first sampled low at edge R, tap t
+keeps its new state when R >= B + 12 + 14t and its previous state otherwise,
+so a reset 100 edges after the beat keeps the new state of taps 0 to 6.
+Software that needs a repeatable fading sequence after a reset rewrites the
+filter state.
 There is one clock domain and one reset, so no part of the slice can be
 reset alone.
 
@@ -224,11 +234,15 @@ enabled, as written or in effect                           low half is always st
                                                            word is stored or dropped whole, by the frame of
                                                            its high half, and never half applied
 coefficient load after disabling an engine's taps          software must let two sample beats pass on input 0
-                                                           after its last ``CTRL`` write that disables a tap
-                                                           of the engine, before the first ``COEF`` beat. From
-                                                           then on no tap of the engine reads the RAM, so a
-                                                           write never meets a read. With input 0 stopped no
-                                                           disable commits and every high half is dropped
+                                                           after its last write to any register of a tap that
+                                                           it disables, before the first ``COEF`` beat. Each
+                                                           tap commits once, at the second boundary after the
+                                                           last write to any of its registers, so a ``DELAY``
+                                                           or ``RATE`` write after the ``CTRL`` write moves the
+                                                           disable. From then on no tap of the engine reads
+                                                           the RAM, so a write never meets a read. With
+                                                           input 0 stopped no disable commits and every high
+                                                           half is dropped
 sine table or state RAM write while ``CTRL.run`` is 1,     the write is dropped
 as written or in effect
 tap write and a frame boundary                             they never share a cycle at the port; the write
@@ -248,8 +262,11 @@ input 0 stopped with writes waiting for a boundary         they wait: the second
 history bank read and write of one word                    never happens: the newest samples are served from a
                                                            bypass register (checked by an assertion)
 tap enable taking effect                                   the tap's gain restarts at its target, step zero
-gain point for an engine with all taps disabled            received while the fading partition runs, because
-                                                           the engine's clock then runs
+gain point for an engine with all taps disabled            received, because every engine's clock runs while
+                                                           the fading partition's clock runs. This holds when
+                                                           input 0 stops in the middle of a segment's slots,
+                                                           for taps disabled and the partition halted in any
+                                                           order, and for writes to the halted partition
 =========================================================  =====================================================
 
 Partition ports

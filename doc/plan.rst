@@ -409,8 +409,11 @@ An engine's gate is open:
 * from that write until the frame boundary that commits it, while frames
   flow;
 * while the fading partition runs as written, and while it runs in effect
-  as frames flow, so that every gain point reaches every engine and each
-  segment boundary moves it into the target;
+  as frames flow, so that each segment boundary moves every engine's gain
+  into its target;
+* while the fading partition's gate is open, so that every gain point that
+  the partition computes reaches every engine, also from slots that run on
+  after input 0 stops and in the cycles that a write opens the fading gate;
 * for 16 cycles after the last of these ends, so the result valid returns
   to zero before the clock stops.
 

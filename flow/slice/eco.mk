@@ -76,7 +76,8 @@ $(ECO)/layout.stamp: build/hash/eco-layout.sha
 
 # Setup and hold through the changed logic at both corners, before the ECO
 # and after it
-eco_hold_nets = $(shell sed -n 's/^engine [0-3]: hold (active low) \([^,]*\),.*/\1/p' $(ECO)/eco_report.txt)
+eco_hold_nets = $(shell sed -n -e 's/^engine [0-3]: hold (active low) \([^,]*\),.*/\1/p' \
+	-e 's/^fading gate enable, inverted: \([^ ]*\) .*/\1/p' $(ECO)/eco_report.txt)
 
 $(ECO)/paths.stamp: $(ECO)/layout.stamp
 	$(eco_flow) PATHS_DB=6_0_released PATHS_SPEF=$(CURDIR)/$(call results,slice)/6_final.spef \

@@ -14,6 +14,8 @@ SEGMENT = 64
 PIPELINE = 16
 FRAME_SPACING = 4
 READY_EDGES = 5
+SLOT_CYCLES = 14
+STATE_WRITE_DELAY = 12
 SEED_RESET = 0x2545F491
 MASK32 = 0xFFFFFFFF
 
@@ -153,6 +155,8 @@ class SliceModel:
         self.resets = []
         self.points = []
         self.commits = []
+        self.state_writes = None
+        self.unwritten = []
         self.edge = -1
         self.high_edges = 0
         self.in_reset = False
@@ -181,6 +185,7 @@ class SliceModel:
             # very edge is still sampled and only later ones are dropped.
             if not self.in_reset:
                 self.resets.append(edge)
+                self._undo_state_writes(edge)
                 self.beats = [beat for beat in self.beats if beat.edge <= edge]
                 self.frames = [frame._replace(output_edge=None)
                                if frame.output_edge is not None and frame.output_edge > edge
@@ -323,6 +328,8 @@ class SliceModel:
 
     # frame
     def _frame(self, edge, x0, x1):
+        if self.state_writes and edge - self.last_frame_edge != FRAME_SPACING:
+            self.state_writes["regular"] = False
         number = self.frame_count
         self.frame_count += 1
         self.last_frame_edge = edge
@@ -466,6 +473,7 @@ class SliceModel:
 
         settings = fading.active
         points = []
+        written = []
         for tap in range(TAPS):
             noise = []
             for _ in range(4):
@@ -488,6 +496,7 @@ class SliceModel:
             a2 = settings["a2"][select]
             y_i = saturate((b0 * w_i + a1 * y1_i + a2 * y2_i + (1 << 13)) >> 14, 16)
             y_q = saturate((b0 * w_q + a1 * y1_q + a2 * y2_q + (1 << 13)) >> 14, 16)
+            written.append((tap, word, edge + STATE_WRITE_DELAY + SLOT_CYCLES * tap))
             self.state[tap] = ((y_i & 0xFFFF) << 48 | (y1_i & 0xFFFF) << 32
                                | (y_q & 0xFFFF) << 16 | (y1_q & 0xFFFF))
 
@@ -504,7 +513,27 @@ class SliceModel:
             fading.phase[tap] = (fading.phase[tap] + settings["los_step"][tap]) & 0xFFFF
             points.append((point_i, point_q))
         self.points.append(Points(number, edge, points))
+        self.state_writes = {"edge": edge, "regular": True, "taps": written}
         return points
+
+    def _undo_state_writes(self, edge):
+        """A reset first sampled at edge puts back the filter state of the taps
+        whose slot had not yet written it."""
+        pending = self.state_writes
+        self.state_writes = None
+        if pending is None:
+            return
+        late = [(tap, word) for tap, word, write_edge in pending["taps"] if write_edge > edge]
+        if not late:
+            return
+        # The write edges hold only while frames come every four cycles and
+        # keep the partition's clock running; otherwise the slots may stall.
+        if not pending["regular"] or edge - self.last_frame_edge > FRAME_SPACING:
+            raise ModelError("edge %d: reset in the fading slots of the segment at edge %d, with frames "
+                             "not every four cycles" % (edge, pending["edge"]))
+        for tap, word in late:
+            self.state[tap] = word
+        self.unwritten.append((edge, [tap for tap, word in late]))
 
 
 def read_stimulus(path):
@@ -534,6 +563,9 @@ def expect_lines(model):
 
 def _trace(model, stream):
     events = [(edge, 0, "edge %d: reset" % edge) for edge in model.resets]
+    for edge, taps in model.unwritten:
+        events.append((edge, 0, "edge %d: filter state of taps %d to %d not written, kept from before"
+                       % (edge, taps[0], taps[-1])))
     for write in model.writes:
         events.append((write.edge, 1, "edge %d: write target %d addr 0x%03x data 0x%08x, %s"
                        % (write.edge, write.target, write.address, write.data, write.outcome)))

@@ -503,5 +503,56 @@ class Fading(unittest.TestCase):
         self.assertEqual(cosines, [0x0A, 0x0B, 0x0C, 0x20])
 
 
+class ResetInSlots(unittest.TestCase):
+    OLD_WORDS = [(0x0100 + tap) << 48 | (0x0200 + tap) << 32 | (0x0300 + tap) << 16 | (0x0400 + tap)
+                 for tap in range(16)]
+
+    def segment_start(self):
+        """Every tap on a resonant filter, so each state word changes at frame 0."""
+        stimulus = Stimulus().reset().sine_table([0] * 256).state_words(self.OLD_WORDS)
+        stimulus.doppler_filter(1, 8000, 20000, -9000)
+        for tap in range(16):
+            stimulus.tap_fading(tap, filter=1, scatter=16384)
+        stimulus.fading_run(1).flush()
+        return stimulus, len(stimulus.lines)
+
+    def reset_at(self, offset):
+        """Reset first sampled offset edges after frame 0's sample beat, with frames every four cycles."""
+        stimulus, boundary = self.segment_start()
+        stimulus.samples([(0, 0)] * (offset // 4))
+        if offset % 4:
+            stimulus.sample((0, 0), spacing=offset % 4)
+        stimulus.line(rst_n=0)
+        model = run(stimulus)
+        self.assertEqual(model.frames[0].edge, boundary)
+        self.assertEqual(model.resets[-1], boundary + offset)
+        return model.state[:16]
+
+    def new_words(self):
+        stimulus, boundary = self.segment_start()
+        words = run(stimulus.samples([(0, 0)] * 8)).state[:16]
+        self.assertTrue(all(new != old for new, old in zip(words, self.OLD_WORDS)))
+        return words
+
+    def test_reset_keeps_the_taps_whose_slot_wrote(self):
+        new = self.new_words()
+        # Tap t writes at edge B + 12 + 14t: tap 6 at B + 96, tap 7 at B + 110
+        self.assertEqual(self.reset_at(100), new[:7] + self.OLD_WORDS[7:])
+        self.assertEqual(self.reset_at(260), new)
+        self.assertEqual(self.reset_at(1), self.OLD_WORDS)
+
+    def test_reset_on_either_side_of_a_write_edge(self):
+        new = self.new_words()
+        self.assertEqual(self.reset_at(81), new[:5] + self.OLD_WORDS[5:])
+        self.assertEqual(self.reset_at(82), new[:6] + self.OLD_WORDS[6:])
+
+    def test_reset_after_a_long_frame_is_refused(self):
+        stimulus, boundary = self.segment_start()
+        stimulus.samples([(0, 0)] * 5).sample((0, 0), spacing=7).samples([(0, 0)] * 5)
+        stimulus.line(rst_n=0)
+        with self.assertRaises(slice_model.ModelError):
+            run(stimulus)
+
+
 if __name__ == "__main__":
     unittest.main()

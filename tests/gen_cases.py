@@ -194,7 +194,7 @@ def latency():
 LEFT_AFTER_RESET = (("b0", "a1", "b0", "a1"), ("a1", "a2", "a1", "b0"))
 
 
-def reset(kept=()):
+def reset(kept=(), slot_resets=None):
     generator = random.Random(31)
     stim = Stimulus(TAPS).reset()
 
@@ -296,6 +296,44 @@ def reset(kept=()):
         stim.fading_run(1)
         stim.samples(x0[start:start + 190], x1[start:start + 190])
         start += 190
+
+    reset_in_slots(stim, SLOT_RESETS if slot_resets is None else slot_resets)
+    return stim
+
+
+# Edges from a boundary's sample beat to a reset in its slots. Tap t writes
+# its filter state at 12 + 14t, so the first keeps taps 0 to 6, and the
+# other two fall on either side of tap 11's write.
+SLOT_RESETS = (100, 165, 166)
+
+
+def reset_in_slots(stim, offsets):
+    """Each reset comes inside the slots of a boundary, and after it the
+    settings are written again, but not the filter state. The next segment's
+    points then take the state that each tap had when the reset came, and
+    show in the ramp from frame 64."""
+    x0 = spread(500, 35, 6000)
+    x1 = spread(500, 36, 6000)
+
+    # The last stage goes on to the boundary of frame 192, each later one to frame 128
+    stim.samples(x0[:2], x1[:2])
+    for index, offset in enumerate(offsets):
+        count = offset // 4
+        stim.samples(x0[128:128 + count], x1[128:128 + count])
+        if offset % 4:
+            stim.sample(x0[128 + count], x1[128 + count], spacing=offset % 4)
+
+        stim.reset()
+        for number, values in enumerate(DOPPLER):
+            stim.doppler_filter(number, *values)
+        for tap in range(16):
+            stim.write(FADING, 0x100 + 8 * tap, [tap % 4, 12000 + 300 * tap, 2500])
+        stim.fading_run(1).flush()
+        for tap in range(16):
+            stim.tap_delay(tap, tap, 0)
+            stim.tap_control(tap, 1, tap % 2)
+        frames = 128 if index + 1 < len(offsets) else 110
+        stim.samples(x0[:frames], x1[:frames])
     return stim
 
 
@@ -772,6 +810,45 @@ def gated_gain():
     # Tap 13 resumes at frame 450, in the ramp that starts at 448
     stim.tap_control(13, 1, 1)
     stim.samples(x0[448:480], x1[448:480])
+
+    x0 = spread(GATED_FRAMES, 94, 3000)
+    x1 = spread(GATED_FRAMES, 95, 3000)
+    write_while_halt_waits(stim, x0, x1)
+    return stim
+
+
+GATED_FRAMES = 620
+SLOW_FRAMES = 4
+SLOW_SPACING = 64
+SLOW_WRITE = 40
+
+
+def write_while_halt_waits(stim, x0, x1):
+    """Frames 480 to 619. Every engine is idle while fading computes the
+    points of segment 512 for all 16 taps. The halt is written right after
+    that boundary, and the next frames come 64 cycles apart, each with a
+    fading write 40 cycles after its sample beat, well after the frame's
+    own clock terms have ended. The rest of the segment has frames every
+    four cycles, so every slot is done before the halt lands at frame 576.
+    Then every tap is enabled and takes its point of segment 512."""
+    for tap in (8, 12, 13):
+        stim.tap_control(tap, 0, tap % 2)
+    for tap in range(16):
+        stim.write(FADING, 0x100 + 8 * tap, [tap % 4, 9000 + 700 * tap, (-1) ** tap * 2500])
+    for engine in (0, 1):
+        stim.coefficient_word(engine, 0, UNIT_WORD)
+    stim.samples(x0[480:512], x1[480:512])
+
+    frame(stim, x0[512], x1[512], packet_beats(FADING, 0x000, [0]) + [None])
+    writes = [(0x001, 0x9E3779B9), (0x102, 0x1000), (0x011, 0x3000), (0x121, 0x0800)]
+    for number, (address, value) in zip(range(513, 513 + SLOW_FRAMES), writes):
+        stim.sample(x0[number], x1[number], spacing=SLOW_WRITE, configuration=False)
+        stim.write(FADING, address, value)
+        stim.idle(SLOW_SPACING - SLOW_WRITE)
+    stim.samples(x0[513 + SLOW_FRAMES:577], x1[513 + SLOW_FRAMES:577])
+    for tap in range(16):
+        stim.tap_delay(tap, tap % 4, 0).tap_control(tap, 1, tap % 2)
+    stim.samples(x0[577:GATED_FRAMES], x1[577:GATED_FRAMES])
     return stim
 
 
@@ -835,6 +912,44 @@ def reload():
     stim.tap_delay(14, 2, 2).tap_control(14, 1, 0)
     stim.tap_delay(15, 4, 0).tap_control(15, 1, 1)
     stim.samples(x0[326:500], x1[326:500])
+
+    x0 = spread(RELOAD_FRAMES, 103, 6000)
+    x1 = spread(RELOAD_FRAMES, 104, 6000)
+    reload_after_tap_packet(stim, x0, x1)
+    return stim
+
+
+RELOAD_FRAMES = 580
+PACKET_WORDS = {2: designed_word(32), 3: designed_word(96)}
+
+
+def reload_after_tap_packet(stim, x0, x1):
+    """Frames 500 to 579. Taps 8 and 12 are left alone on their engines,
+    reading word 0. Each is disabled by a packet that writes its CTRL,
+    DELAY, RATE and RATE_FINE across a sample beat, so the disable lands at
+    the second boundary after the last beat. Engine 2's word 0 follows that
+    boundary and is stored, engine 3's comes one sample beat earlier and is
+    dropped whole. Both taps then read word 0 again."""
+    for tap in (9, 13, 14, 15):
+        stim.tap_control(tap, 0, tap % 2)
+    for tap in (8, 12):
+        stim.tap_delay(tap, 3, 0).tap_rate(tap, 0)
+    stim.samples(x0[500:510], x1[500:510])
+
+    number = 510
+    for engine, wait in ((2, 2), (3, 1)):
+        beats = packet_beats(engine, 0x100, [0, 5 << 7, 0, 0])
+        frame(stim, x0[number], x1[number], [None] + beats[:2])
+        frame(stim, x0[number + 1], x1[number + 1], beats[2:])
+        frames_with(stim, x0[number + 2:number + 1 + wait], x1[number + 2:number + 1 + wait], [])
+        word = PACKET_WORDS[engine]
+        frame(stim, x0[number + 1 + wait], x1[number + 1 + wait],
+              packet_beats(engine, 0x000, [word & 0xFFFFFFFF, word >> 32]))
+        frames_with(stim, x0[number + 2 + wait:number + 8], x1[number + 2 + wait:number + 8], [])
+        number += 8
+    for tap in (8, 12):
+        stim.tap_control(tap, 1, tap % 2)
+    stim.samples(x0[number:RELOAD_FRAMES], x1[number:RELOAD_FRAMES])
     return stim
 
 
@@ -888,6 +1003,81 @@ def parking():
     # points since the halt, so its gain restarts at the new target
     stim.tap_control(3, 1, 1)
     stim.samples(x0[318:400], x1[318:400])
+
+    x0 = spread(PARK_SWEEP_START, 123, 6000)
+    x1 = spread(PARK_SWEEP_START, 124, 6000)
+    park_with_shadow_writes(stim, x0, x1, generator)
+    park_on_boundaries(stim, x0, x1, PARK_SWEEP_START, PARK_IDLES)
+    return stim
+
+
+PARK_SWEEP_START = 576
+# Idle cycles from the boundary's sample beat to the first parking write,
+# and whether the halt comes first. The halts of the first fifteen meet
+# every cycle of a 14-cycle slot.
+PARK_IDLES = [(idle, False) for idle in range(11, 26)] + [(19, True)]
+PARKED_CYCLES = 72
+
+
+def disable_every_tap(stim):
+    for tap in range(16):
+        stim.tap_control(tap, 0, tap % 2)
+    return stim
+
+
+def enable_every_tap(stim):
+    for tap in range(16):
+        stim.tap_control(tap, 1, tap % 2)
+    return stim
+
+
+def park_with_shadow_writes(stim, x0, x1, generator):
+    """Frames 400 to 575. Every tap is off while fading computes the points
+    of segment 448, and input 0 stops two frames after its boundary, with
+    slots 1 to 15 still to run. The slice is parked, and then each tap's
+    LOS amplitude is written into the halted partition's shadow. After 400
+    cycles input 0 resumes, the halt lands on the boundary of frame 512
+    with the points of segment 448 as targets, and every tap comes back at
+    those targets, which hold until the points of segment 576 land."""
+    disable_every_tap(stim)
+    stim.samples(x0[400:451], x1[400:451])
+    disable_every_tap(stim)
+    stim.fading_run(0)
+    for tap in range(16):
+        stim.tap_fading(tap, los_amp=generator.choice([-9000, 3000, 7000]))
+    stim.flush()
+    stim.idle(400, configuration=False)
+    stim.samples(x0[451:513], x1[451:513])
+    enable_every_tap(stim)
+    stim.fading_run(1)
+    stim.samples(x0[513:576], x1[513:576])
+    return stim
+
+
+def park_on_boundaries(stim, x0, x1, first, idles):
+    """Input 0 stops on the sample beat of a segment boundary, and after
+    each of the given idle times the slice is parked in the boundary's
+    slots: every tap disabled and fading halted. Each idle time takes a
+    segment, and one more segment shows the last. On the resume a long
+    first frame writes every tap and the run bit back before the disables
+    land, so the taps keep their histories and each segment's points show
+    in the next segment's ramp."""
+    x0 = x0 + spread(64 * len(idles) + 20, 125, 6000)
+    x1 = x1 + spread(64 * len(idles) + 20, 126, 6000)
+    boundary = first
+    for idle, halt_first in idles:
+        stim.samples(x0[boundary:boundary + 1], x1[boundary:boundary + 1], spacing=1)
+        stim.idle(idle, configuration=False)
+        if halt_first:
+            disable_every_tap(stim.fading_run(0)).flush()
+        else:
+            disable_every_tap(stim).fading_run(0).flush()
+        stim.idle(PARKED_CYCLES, configuration=False)
+        stim.samples(x0[boundary + 1:boundary + 2], x1[boundary + 1:boundary + 2], spacing=1)
+        enable_every_tap(stim).fading_run(1).flush()
+        stim.samples(x0[boundary + 2:boundary + 64], x1[boundary + 2:boundary + 64])
+        boundary += 64
+    stim.samples(x0[boundary:boundary + 20], x1[boundary:boundary + 20])
     return stim
 
 
@@ -912,11 +1102,31 @@ def check_runs(name, stim, model):
     if name == "reload":
         packed = [coefficients.pack(row) for row in NEW_TABLE]
         old = [coefficients.pack(row) for row in OLD_TABLE]
-        assert model.coefficients[2] == packed
+        assert PACKET_WORDS[2] != packed[0] and PACKET_WORDS[3] != old[0]
+        assert model.coefficients[2] == [PACKET_WORDS[2]] + packed[1:]
         assert model.coefficients[3][:3] == old[:2] + packed[2:3] and model.coefficients[3][3:] == packed[3:]
         dropped = [write for write in model.writes if "dropped" in write.outcome]
-        assert [write.outcome for write in dropped] == ["COEF word 0 dropped, a tap is enabled",
-                                                        "COEF word 1 dropped, a tap is enabled"]
+        assert [(write.target, write.outcome) for write in dropped] == [
+            (3, "COEF word 0 dropped, a tap is enabled"), (3, "COEF word 1 dropped, a tap is enabled"),
+            (3, "COEF word 0 dropped, a tap is enabled")]
+
+        # Each packet straddles a sample beat. Engine 2's word follows the
+        # second sample beat after the packet's last write, engine 3's the first.
+        frames = [frame for frame in model.frames if frame.taps is not None]
+        starts = [frame.edge for frame in frames]
+        cases = ((2, "COEF word 0 written", 3, 2), (3, "COEF word 0 dropped, a tap is enabled", 2, 1))
+        for engine, outcome, since_control, since_last in cases:
+            writes = [write for write in model.writes if write.target == engine]
+            delay = [index for index, write in enumerate(writes) if write.address == 0x101 and write.data == 5 << 7][0]
+            control, last, high = writes[delay - 1], writes[delay + 2], writes[delay + 4]
+            assert (control.address, last.address, high.address) == (0x100, 0x103, 0x001)
+            assert high.outcome == outcome
+            beats = [edge for edge in starts if control.edge < edge < high.edge]
+            after_last = [edge for edge in beats if edge > last.edge]
+            assert (len(beats), len(after_last)) == (since_control, since_last)
+            tap = 4 * engine
+            enabled = [frame for frame in frames if frame.edge > high.edge and frame.taps[tap].enable]
+            assert enabled and enabled[-1].taps[tap].phase == 0 and enabled[-1].taps[tap].result != (0, 0)
     if name == "reset":
         # A coefficient left at zero must change the outputs if it kept its value
         beats = [(beat.out0, beat.out1) for beat in model.beats]
@@ -924,12 +1134,78 @@ def check_runs(name, stim, model):
             for number in range(4):
                 kept = stimulus.run(reset(kept=[(stage, number)]), detail=False)
                 assert [(beat.out0, beat.out1) for beat in kept.beats] != beats, (stage, number)
+
+        # Each reset in the slots comes at its offset from a boundary that
+        # computed points, and leaves the taps after the last written one
+        first = len(model.resets) - len(SLOT_RESETS)
+        boundaries = {entry.edge for entry in model.points}
+        for index, offset in enumerate(SLOT_RESETS):
+            edge = model.resets[first + index]
+            assert edge - offset in boundaries
+            written = (offset - slice_model.STATE_WRITE_DELAY) // slice_model.SLOT_CYCLES + 1
+            assert model.unwritten[index] == (edge, list(range(written, 16)))
+
+        # One edge more or less, or a reset after every slot, changes the outputs
+        def after(model, index):
+            return [(frame.y0, frame.y1) for frame in model.frames if frame.edge > model.resets[first + index]]
+        for index, offsets in ((0, (224, 165, 166)), (1, (100, 166, 166)), (2, (100, 165, 165))):
+            moved = stimulus.run(reset(slot_resets=offsets), detail=False)
+            assert after(moved, index) != after(model, index), offsets
     if name == "parking":
         assert model.coefficients[0][5] == designed_word(5) and model.coefficients[0][6] == designed_word(90)
         frames = {frame.number: frame for frame in model.frames}
         assert [frames[number].taps[3].enable for number in (319, 320)] == [0, 1]
         points = {entry.number: entry.points for entry in model.points}
         assert frames[320].taps[3].gain == points[256][3] != frames[319].taps[3].gain
+
+        # No tap is on while segment 448's slots run, input 0 stops with
+        # slot 1 still to come and stays stopped past the last slot, the
+        # LOS writes start before it, and every tap then shows that
+        # segment's point, which differs from the one before it
+        halts = [write.edge for write in model.writes if write.target == FADING and write.address == 0
+                 and write.data == 0]
+        boundary = frames[448].edge
+        last_slot = boundary + slice_model.STATE_WRITE_DELAY + 15 * slice_model.SLOT_CYCLES
+        assert not any(tap.enable for number in range(440, 513) for tap in frames[number].taps)
+        assert frames[450].edge < boundary + slice_model.SLOT_CYCLES and frames[451].edge > last_slot
+        shadow = [write.edge for write in model.writes if write.outcome == "LOS_AMP" and write.edge > halts[1]]
+        assert len(shadow) >= 16 and shadow[0] < last_slot
+        shown = {tap: points[448][tap] for tap in range(16)}
+        assert all(points[384][tap] != shown[tap] for tap in range(16))
+        assert all(filled(frames[630], tap) and frames[630].taps[tap].gain == shown[tap] for tap in range(16))
+
+        # The parked steps put their halts at every cycle of a slot, with
+        # slots still to run, and a point lost at any step would change
+        # the next segment's ramp of a tap that is on and filled
+        computed = sorted(points)
+        for step, (idle, halt_first) in enumerate(PARK_IDLES):
+            boundary = PARK_SWEEP_START + 64 * step
+            halt = halts[2 + step] - frames[boundary].edge
+            assert halt == idle + (2 if halt_first else 34)
+            assert halt < 16 * slice_model.SLOT_CYCLES
+            previous = computed[computed.index(boundary) - 1]
+            assert all(points[boundary][tap] != points[previous][tap] for tap in range(16))
+            assert all(filled(frames[boundary + 74], tap) for tap in range(16))
+        assert {(halts[2 + step] - frames[PARK_SWEEP_START + 64 * step].edge) % slice_model.SLOT_CYCLES
+                for step in range(15)} == set(range(slice_model.SLOT_CYCLES))
+    if name == "gated_gain":
+        # Every engine is idle through segment 512, whose slow frames each
+        # carry a fading write after the frame's own clock terms, and every
+        # tap then shows its point of that segment
+        frames = {frame.number: frame for frame in model.frames}
+        points = {entry.number: entry.points for entry in model.points}
+        assert not any(tap.enable for number in range(490, 577) for tap in frames[number].taps)
+        assert max(points) == 512
+        slow = [frames[number].edge for number in range(512, 514 + SLOW_FRAMES)]
+        assert [second - first for first, second in zip(slow, slow[1:])] == [4] + [SLOW_SPACING] * SLOW_FRAMES
+        assert all(write.target == FADING for write in model.writes if slow[0] < write.edge < frames[577].edge)
+        writes = [write.edge for write in model.writes if slow[0] < write.edge < slow[-1]]
+        # A write's edge is that of its data beat, one after the header
+        assert writes[0] < slow[1] and all((edge - slow[1]) % SLOW_SPACING == SLOW_WRITE + 1 for edge in writes[1:])
+        assert len(writes) == 1 + SLOW_FRAMES
+        assert all(points[512][tap] != points[448][tap] for tap in range(16))
+        last = frames[GATED_FRAMES - 1]
+        assert all(filled(last, tap) and last.taps[tap].gain == points[512][tap] for tap in range(16))
     if name == "drift":
         frames = {frame.number: frame for frame in model.frames if frame.taps is not None}
         first, landing = stim.rewrite_frames
@@ -942,6 +1218,11 @@ def check_runs(name, stim, model):
             coarse = stimulus.run(drift(coarse=[tap]), detail=False)
             assert [(beat.out0, beat.out1) for beat in coarse.beats] != beats, tap
 
+
+
+def filled(frame, tap):
+    record = frame.taps[tap]
+    return record.enable and record.fill >= record.delay + TAPS
 
 
 def impulse_beats(lines):

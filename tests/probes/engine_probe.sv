@@ -5,6 +5,7 @@ module engine_probe #(
 ) (
   input  logic        top_clk,
   input  logic        clk,
+  input  logic        reset_n,
   input  logic        counting,
   // history banks, bit b or field b of bank b
   input  logic [7:0]  bank_read_enable,
@@ -103,9 +104,15 @@ module engine_probe #(
 
   // Bank reads per frame. Each tap enabled in the frame is read once, and
   // a configuration write may read slot 0 again, since it can change that
-  // tap's next window.
+  // tap's next window. A reset ends the frame in progress, so the count
+  // starts again after it.
   always @(posedge clk) begin
-    if (counting && frame) begin
+    if (!reset_n) begin
+      frame_launches = 0;
+      frame_reads = 0;
+      frame_writes = 0;
+      frame_enables = '0;
+    end else if (counting && frame) begin
       if (frame_launches > $countones(frame_enables) + frame_writes ||
           frame_reads > words_needed(11'd1) * ($countones(frame_enables) + frame_writes))
         fail($sformatf("%0t: %0d bank reads in %0d launches in a frame of %0d enabled taps and %0d writes",

@@ -11,6 +11,7 @@
   engine_probe #(.ENGINE(e)) u_probe_``e`` ( \
     .top_clk            (bench.clk), \
     .clk                (bench.dut.engine_clk[e]), \
+    .reset_n            (bench.dut.u_engine_``e``.rst_n), \
     .counting           (counting), \
     .bank_read_enable   (`BANKS(e, read_enable)), \
     .bank_read_address  (`BANKS(e, read_address)), \

@@ -6,8 +6,9 @@ work started. Each row gives a failing case that the reviewers worked through
 the plan, its severity, the fix now in the specification, and the test or run
 that shows the fix. Bench runs are named as in the test plan (Verification,
 Runs). Rows R1 to R8 come from the first review, rows S1 to S6 from a
-second review of the plan, and rows D1 to D4 from our own reading while
-writing the specification.
+second review of the plan, rows D1 to D4 from our own reading while
+writing the specification, and rows P1 to P3 from a read of release 1.1
+(commit 74a32cc) at limits, errors and mode changes, with short bench runs.
 
 .. list-table::
    :header-rows: 1
@@ -185,3 +186,54 @@ writing the specification.
      - The engine's gate is open from any write to it until the boundary
        that commits it.
      - Bench run ``errors`` (coefficient load into a stopped engine).
+   * - P1
+     - Gain points are lost while the engines' clocks are parked. An
+       engine's gate has no term for the fading partition's clock, which
+       runs on after the frames stop (the rest of a segment's slots, or
+       about 17 cycles for any write to the halted partition). Case: taps
+       off, input 0 stops two frames after boundary 128, every tap
+       disabled, the halt, ``LOS_AMP`` of every tap written; after 400
+       cycles input 0 resumes and taps 4 and 5 restart at segment 64's
+       targets (tap 4 alone: frame 204, ``out0`` fd79f56d against
+       fe39f545). Plain parking loses a point for 2 of 15 delays.
+     - high
+     - Every engine's gate is also open while the fading gate is open, and
+       for its 16-cycle drain after (Clock gates). Applied to the released
+       layout as a functional ECO (runs record Functional ECO).
+     - Bench runs ``parking`` (parking in the slots with shadow writes, and
+       a sweep of parking delays over a slot) and ``gated_gain`` (fading
+       writes while a halt waits, frames 64 cycles apart), which fail on
+       release 1.1 (Verification, Cases of the read of release 1.1); idle
+       power parked and running.
+   * - P2
+     - The interface counted the wait before a coefficient load from the
+       ``CTRL`` write that disables the last tap, but a tap commits once,
+       at the second boundary after the last write to any of its
+       registers. Case: tap 8 of engine 2 enabled on word 0, a
+       four-register packet to it (``CTRL`` = 0 first) across a sample
+       beat, then ``COEF`` word 0 two sample beats after the ``CTRL``
+       write: its high half is dropped.
+     - medium
+     - The interface counts the wait from the last write to any register
+       of a tap being disabled (Requests that meet). RTL and model
+       unchanged.
+     - Bench run ``reload`` (the word at the corrected wait is stored, and
+       one sample beat earlier it is dropped whole).
+   * - P3
+     - A reset inside the fading partition's slots leaves the filter state
+       of the taps already written back advanced and the rest not, while
+       the interface said only that memories are kept, and the model
+       advanced all 16. Case: reset 100 cycles after the boundary's beat,
+       settings rewritten but not the state: ``out0`` differs 65 frames
+       later (002c0065 against 002a0068).
+     - medium
+     - The interface states the outcome: with frames every four cycles,
+       tap t's state is written at edge B + 12 + 14t, and a reset first
+       sampled at R keeps it when R >= B + 12 + 14t (Reset). Software that
+       needs a repeatable fading sequence rewrites the state. An
+       all-or-nothing write-back would change the fading partition, which
+       is signed off and outside the ECO, for an outcome that software can
+       already make repeatable. The model follows the rule.
+     - Bench run ``reset`` (resets 100, 165 and 166 edges after a
+       boundary's beat, either side of tap 11's write); the model's
+       self-tests.

@@ -259,7 +259,7 @@ Frames come every four cycles except where noted.
        impulse at frame 76.
      - R6, latency
    * - ``reset``
-     - 5,482
+     - 7,655
      - A one-edge reset during a packet. Traffic on all 16 taps, then a
        reset in mid-packet, after the segment's gain points, whose first edge
        meets an output beat, with beats offered while ``rst_n`` is low and in
@@ -273,7 +273,12 @@ Frames come every four cycles except where noted.
        coefficient at zero, so that each ``b0`` and ``a1`` is left once
        over the three resets. The generator checks that each coefficient
        left at zero changes the outputs if it is written after all.
-     - R1, R2, reset cases
+       Last, three resets inside a segment's fading slots, 100, 165 and
+       166 edges after the boundary's sample beat (either side of tap 11's
+       state write), each followed by the settings but not the filter
+       state. The generator checks that moving any of them by one edge
+       changes the outputs.
+     - R1, R2, reset cases, P3
    * - ``idle_engine``
      - 3,535
      - Fading halts and engine 1 stops. Tap 4 is enabled with input 0 idle
@@ -333,14 +338,19 @@ Frames come every four cycles except where noted.
        1,000.
      - idle power
    * - ``gated_gain``
-     - 2,285
+     - 3,085
      - Engine 2 is idle while the LOS of taps 8 and 9 changes each segment,
        then fading halts and tap 8 starts at the last target. Engine 3 stops
        about 56 steps into a ramp, and its taps resume at frame 2 of later
-       segments, once with fading halted and once in a new ramp.
-     - S1
+       segments, once with fading halted and once in a new ramp. Then every
+       engine is idle while segment 512's points are computed, the halt is
+       written just after that boundary, and four frames come 64 cycles
+       apart, each with a fading write 40 cycles after its sample beat.
+       At frame 576 every tap is enabled and must show its segment-512
+       point.
+     - S1, P1
    * - ``reload``
-     - 2,882
+     - 3,202
      - Engines 2 and 3 run two taps each on the designed coefficient sets,
        one stepping a phase per frame and one at a fixed phase. Engine 2 is
        disabled and gets a new table (the sets shifted by 64 phases) whose
@@ -349,9 +359,13 @@ Frames come every four cycles except where noted.
        cycles: the high halves of words 0 and 1 arrive before the disable
        lands, and word 2 has its low half before it and its high half
        after. Both engines then run again, with taps on words 0 and 2.
-     - coefficient reload
+       Last, taps 8 and 12 are each disabled by a four-register packet
+       (``CTRL`` first) that straddles a sample beat. Engine 2's word 0
+       comes two sample beats after the packet's last write and is stored;
+       engine 3's comes one beat earlier and is dropped whole.
+     - coefficient reload, P2
    * - ``parking``
-     - 3,672
+     - 11,451
      - All 16 taps and fading run for three segments. Input 0 stops after
        frame 191, and 40 cycles later the slice is parked: every tap is
        disabled, fading is halted and a coefficient word is written, which
@@ -361,7 +375,16 @@ Frames come every four cycles except where noted.
        on both words and fading start again. Tap 3 comes back on the
        boundary of frame 320, the first with new gain points since the
        halt, so its gain restarts at the target that boundary loads.
-     - idle power, parking
+       From frame 400 every tap is off while fading runs. Input 0 stops
+       two frames after the boundary of frame 448, with slots 1 to 15 of
+       that segment still to run, the slice is parked, and the ``LOS_AMP``
+       of every tap is written into the halted partition's shadow. After
+       400 cycles input 0 resumes and every tap comes back at its
+       segment-448 target. Then sixteen segments each stop input 0 on the
+       boundary's sample beat and park the slice 11 to 25 cycles later
+       (one segment halts first), so that the halts meet every cycle of a
+       14-cycle slot.
+     - idle power, parking, P1
 
 The three power runs have these windows at 1.0 ns per cycle (edge k is at
 k + 0.5 ns). In ``idle`` the window starts after the last engine and the
@@ -494,13 +517,58 @@ and ``parking`` passes at the ports but fails the parked clocks check,
 because all five partition clocks ran through the 337 parked cycles. Every
 other run passes its inner checks on both.
 
-The twelve runs simulate about 50,000 edges and take 0.7 s together in
-Verilator, after a build of about a minute. On 182597c the ten runs of the
+The twelve runs simulate about 61,000 edges and take about 1 s together
+in Verilator, after a build of about a minute. On 182597c the ten runs of the
 time also passed in the four-state simulator with seed 1, from random
 start states (``+verilator+rand+reset+2``, seeds 1 to 3) and from all ones
 (``+verilator+rand+reset+1``), with the RTL's assertions on. Those have
 not been run again on 2086c04. The unit test of case 4 passes on the
 ``tap_state`` of 2086c04 in about 25 s, and the model's 35 self-tests pass.
+
+Cases of the read of release 1.1
+--------------------------------
+
+Rows P1 to P3 of the design review came from a read of release 1.1 (commit
+74a32cc). Their cases sit at the ends of four runs, and were run on the
+released RTL and on the RTL as the ECO patches it, with sign-off's
+Verilator build of the bench. The bench stops a run after eight errors, so
+the parking sweep was also run one step at a time on the released RTL.
+
+============================  ==============  ================================================  =======
+case                          run             released RTL (74a32cc)                            patched
+============================  ==============  ================================================  =======
+parking in the slots, with    ``parking``     fails at edge 4,638 (frame 526): ``out1``         pass
+shadow writes                                 07fef7df, model 08bbf83a
+parking sweep                 ``parking``     2 of the 16 steps fail, the halts at 53 and 54    pass
+                                              edges after the boundary's beat: edge 4,785
+                                              (frame 641), ``out0`` 09b8f350, model 09b7f34f
+fading writes while a halt    ``gated_gain``  fails at edge 2,953 (frame 588): ``out0``         pass
+waits, frames 64 cycles                       feaaffe8, model fc2efffc
+apart
+coefficient wait after a      ``reload``      pass (the specification changed, not the RTL)     pass
+four-register tap packet
+resets inside the fading      ``reset``       pass with the model's new rule; with release      pass
+slots                                         1.1's model, fails at edge 5,936 (frame 65)
+============================  ==============  ================================================  =======
+
+A wider sweep on the released RTL shows the loss window of plain parking:
+two cycles wide, once in every 14-cycle slot (idle times of 5, 6, 19, 20,
+33 and 34 cycles before the parking writes). Halting before the disables
+never lost a point for idle times of 0 to 50. On the released RTL the
+slow frames of the ``gated_gain`` case pass with the write 4 cycles after
+the beat, and fail with it 20 or more cycles after.
+
+The model applies the specification's reset rule (tap t's state written
+at B + 12 + 14t) only while frames come every four cycles, since the
+specification gives no outcome otherwise, and stops with an error for a
+reset in the slots after irregular frames. A copy of the model that wrote
+the state one edge earlier or later failed on both RTLs, so the rule holds
+to the edge for tap 11.
+
+The probes' count of bank reads in a frame restarts at a reset. Before
+that change a reset one or two cycles after a sample beat left the count
+running across it, and the ``reset`` run's slot resets failed that check
+on both RTLs although the bench and the RTL's assertions passed.
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~

@@ -166,13 +166,17 @@ module                        assertion
 ``partition_clock_control``   An engine's gate enable is low once, for 34 cycles, it has
                               had no reason to be open. The reasons are reset, a write to
                               the engine or one not yet committed, a tap of the engine
-                              enabled as written or in effect, and the fading run bit as
-                              written or in effect. The fading gate has the same rule with
+                              enabled as written or in effect, the fading run bit as
+                              written or in effect, and the fading gate's enable. The
+                              fading gate has the same rule with
                               26 cycles, and its reasons are reset, the run bit and any
                               fading write since the last segment boundary.
 ``partition_clock_control``   In the cycle after the frame boundary that commits a write to
                               an engine (the second boundary after its last write), the
                               engine's gate enable is high, so the engine takes that frame.
+``partition_clock_control``   In the cycle after the fading gate enable is high, every
+                              engine's gate enable is high, so every gain point finds the
+                              engines' clocks running.
 ============================  ===============================================================
 
 The bounds are the 16-cycle drain, the frame-flow window (16 cycles for an
@@ -202,6 +206,8 @@ an engine's pending write never cleared                   ``errors``, ``gated_ga
 fading hold tied high                                     ten, not ``gain_ramps`` or ``latency``
                                                           (fading gate shut)
 pending write left out of an engine's hold                ``reset`` (gate open at the commit)
+fading gate's term left out of an engine's hold, as in    all twelve (engine gate shut while the
+release 1.1                                               fading gate was open)
 ========================================================  ==========================================
 
 A pending write cleared a boundary early (``engine_seen`` set by a write)

@@ -27,18 +27,23 @@ command                  what it does
                          ``build/checks/logs``, and a summary in
                          ``build/checks/summary.txt``
 ``make checks-faults``   each check on a spoiled input, which must fail
-``make signoff``         every level to GDS, the sign-off command on the
-                         engine, the fading partition and the slice (one at
-                         a time, reports in ``build/checks/signoff``), then
-                         ``make checks``, and a summary
+``make signoff``         every level to GDS, the slice's functional ECO,
+                         the sign-off command on the engine, the fading
+                         partition and the ECO'd slice (one at a time,
+                         reports in ``build/signoff``), then ``make
+                         checks``, and a summary
 ``make check-NAME``      one check, such as ``check-scan-slice``
 =======================  ==================================================
 
 ``make signoff`` builds the levels with ``SIGNOFF_LAYOUT_TARGETS``, by
-default ``finish-engine finish-fading views-slice final-slice``. It goes
-on after a failed step, so that the summary shows every step, and fails if
-any step failed. A sign-off verdict of OPEN still counts as a passed step,
-so the last line of each sign-off run is printed under the summary.
+default ``finish-engine finish-fading views-slice final-slice eco-slice``.
+The slice's configuration is ``signoff/slice_eco.toml``, which judges the
+ECO'd layout against the patched RTL, with the released layout as its
+frozen start. The checks below read the ECO'd slice too. ``make signoff``
+goes on after a failed step, so that the summary shows every step, and
+fails if any step failed. Only SIGNOFF PASS passes a sign-off step; a
+verdict of OPEN fails it, and the last line of each sign-off run is
+printed under the summary.
 
 From a clean clone of commit 9c8a0d9, ``make signoff THREADS=3
 SLICE_THREADS=3 SIGNOFF_CONFIGS=`` took 18.5 minutes. Every level reached
@@ -58,7 +63,7 @@ check              reads                                limit
 =================  ===================================  ========================================
 scan shift         each level's netlist and the         every chain passes the pattern through
                    flow's chain report                  exactly its reported flops, at most 500
-four-state reset   the slice RTL                        no control signal unknown once reset
+four-state reset   the slice RTL, as patched            no control signal unknown once reset
                                                         has acted
 idle power         the three netlists and parasitics,   idle and parked each at most 15% of the
                    the bench's idle, parking and        workload, for the standard cells
@@ -90,7 +95,7 @@ Scan shift (``check-scan-LEVEL``, ``scan_shift.py``)
    shifting is checked, not capture.
 
 Four-state reset (``check-reset-x``, ``tests/reset/slice_reset_x_tb.sv``)
-   The slice RTL starts with every flop unknown and ``rst_n`` low for
+   The slice RTL, with the ECO's patch applied, starts with every flop unknown and ``rst_n`` low for
    eight edges. It then takes 24 frames, a one-edge reset in mid-traffic
    and 24 more frames. After the eighth edge, none of these may be unknown
    a quarter period after any rising edge: both ``tready``, both output

@@ -1,0 +1,97 @@
+Functional ECO
+==============
+
+Release 1.1 (commit 74a32cc) lost gain points while the engines' clocks
+were parked, because an engine's gate had no term for the fading
+partition's clock running (design review, row P1). The fix keeps every
+engine's gate open while the fading gate is open. It is one term in
+``partition_clock_control``, in the top, so it went in as a functional ECO
+on the released routed slice (``eco/``, ``make eco-slice``). The
+partitions, the H-tree, the clock gates and the scan chains did not change.
+
+The change
+----------
+
+In the released netlist each engine's hold is one active-low net that
+feeds the engine's gate-enable register and its five drain registers. The
+ECO stage finds that net by query and puts an AND of it with the fading
+gate register's inverted output between it and its loads. Synthesis of the
+changed logic alone gave one AND2x2 for it.
+
+=========  ========================  ==============  ==================  ===============
+engine     hold net (released)       its driver      patch cell          placed at (um)
+=========  ========================  ==============  ==================  ===============
+0          ``net3564``               load_slew3614   eco_engine_hold_0_1   76.518, 177.93
+1          ``net1813``               rebuffer1818    eco_engine_hold_1_1   66.312, 179.55
+2          ``_04723_``               _08183_         eco_engine_hold_2_1   21.060, 174.42
+3          ``net3620``               load_slew3670   eco_engine_hold_3_1  151.254, 175.50
+=========  ========================  ==============  ==================  ===============
+
+Sign-off's frozen check on the result, against the released DEF::
+
+    PASS  frozen       6 of 6 items passed, 48 s
+            pass ports: 0 changes
+            pass clock_tree: 0 changes
+            pass placement: 0 changes
+    figures: cells_added=4 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=9
+
+The nine rerouted nets are the four hold nets, the four new nets from the
+patch cells, and the fading gate register's inverted output
+(``_01147_``), which gained the four patch inputs. To make room, the stage
+took out the 98 fill and decap cells within 2 um and two rows of each
+spot, and filler placement put 108 back around the new cells. Detailed
+placement moved only the four new cells (0.8 um at most), since every
+released cell was held. The router's incremental pass ended with no
+violation, and the antenna check found none.
+
+Timing through the changed logic
+--------------------------------
+
+Flow SDC (functional mode), final parasitics read for each corner, worst
+path of each kind through any engine's hold net
+(``make eco-slice``, ``build/eco/paths.txt``):
+
+==========  ==========  ==============  ==============
+corner      check       released (ps)   after ECO (ps)
+==========  ==========  ==============  ==============
+SS          setup       +120.3          +91.5
+SS          hold        +162.2          +183.8
+FF          setup       +541.2          +525.8
+FF          hold        +70.2           +82.5
+==========  ==========  ==============  ==============
+
+The worst setup path after the ECO runs from the decoder's word counter to
+engine 2's gate-enable register through its patch cell. The fading gate
+register's own net lost setup slack into its clock gate's enable (+427.5
+to +258.1 ps at SS) with the longer wire to the engines' channel. The
+design's worst paths did not change: the flow's final report reads +31.03
+ps setup and +9.01 ps hold before and after.
+
+Checks
+------
+
+The released layout fails sign-off's RTL check against the patched RTL on
+exactly the registers that the change touches, which shows that the check
+sees the ECO::
+
+    FAIL  rtl          5 of 6 items passed, 102 s
+            fail registers: 24 of 1192 registers' next states differ from the RTL:
+            u_clock_control.engine_drain[0][0], ... and 19 more
+
+The ECO'd layout passes it, and passes the equivalence check against the
+patched top's own synthesis::
+
+    PASS  equiv        6 of 6 items passed, 36 s
+    PASS  rtl          7 of 7 items passed, 82 s
+
+Our own checks on the ECO'd slice, in the working tree: flat timing
++30.6 ps setup at SS and +9.0 ps hold at FF in functional mode (as
+released), the tap arrivals within 0.5 ps, the top's hold buffers 1.89%
+of its cell area, every one of the 44 scan chains shifting, and the
+four-state reset of the patched RTL with no control output unknown. Idle
+power is 5.6% of the workload's with the inputs running and 4.5% parked,
+as in release 1.1. In both windows the fading partition is halted and its
+gate shut, so the new term opens no engine gate there. While the fading
+partition runs, an engine's gate was already open whenever frames flow.
+
+The whole sign-off of the ECO'd slice is in the Closure record.

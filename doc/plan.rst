@@ -536,6 +536,10 @@ The RTL is frozen at commit ``182597c`` ("Start the RTL's assertions eight
 cycles after power-up"). Its last functional change before that came from
 the first synthesis and placement runs. Any later change to ``rtl/`` or
 ``macros/`` needs a reason from a report, a review finding or a failing
-test, named in its commit. Once the layout is signed off, a change is made
+test, named in its commit. Once the layout is released, a change is made
 as an ECO: a patch in ``eco/`` applied to a copy, and a script on the
-routed database.
+routed database. Release 1.2 is release 1.1's layout (commit ``74a32cc``)
+with one such ECO, which keeps every engine's gate open while the fading
+gate is (review row P1); ``rtl/`` holds release 1.1's RTL, and
+``build/eco/source`` the patched copy that the ECO'd slice is judged
+against.

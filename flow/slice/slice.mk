@@ -79,8 +79,8 @@ final-slice: finish-slice
 	cp $(call results,slice)/6_final.def build/slice/final.def
 	cp $(call results,slice)/6_final.gds build/slice/final.gds
 
-# Picture of the final layout (doc/images/slice.png)
-picture-slice: build/slice/final.def
+# Picture of the final layout, after the ECO (doc/images/slice.png)
+picture-slice: build/eco/final.def
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(CURDIR)/$< PICTURE_LEFS="$(SLICE_VIEW_LEFS)" \
 		PICTURE_RESOLUTION=0.5 PICTURE_PNG=$(CURDIR)/doc/images/slice.png \

@@ -59,7 +59,8 @@ build/hash/eco-layout.sha: $(ECO)/patch.stamp FORCE
 		$(call results,slice)/5_route.sdc $(ECO)/patch/engine_hold_patch.v flow/scripts/slice_eco.tcl \
 		flow/scripts/slice_final.tcl flow/slice/config.mk)
 
-$(ECO)/layout.stamp: build/hash/eco-layout.sha
+# A restart of the slice's flow empties its results, the ECO's among them
+$(ECO)/layout.stamp: build/hash/eco-layout.sha build/slice/flow.stamp
 	rm -rf $(ECO_RESULTS) build/slice/logs/asap7/slice/eco build/slice/reports/asap7/slice/eco
 	mkdir -p $(ECO_RESULTS)
 	cp $(call results,slice)/6_final.odb $(ECO_RESULTS)/6_0_released.odb

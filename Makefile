@@ -134,9 +134,6 @@ ci-flow: build/equiv/engine/job.yaml
 	grep "Layout checks" build/engine/check_layout.log
 	$(MAKE) equiv-engine EQUIV_STAGE=3_3_place_gp
 
-# Hand-off views for chip integration
--include flow/handoff.mk
-
 # Every check of a landing, with a closing count
 ci:
 	bash scripts/ci.sh
@@ -144,3 +141,6 @@ ci:
 -include flow/slice/slice.mk
 -include flow/slice/eco.mk
 include scripts/checks.mk
+
+# Hand-off views for chip integration, from the final layouts above
+-include flow/handoff.mk

@@ -72,6 +72,7 @@ slice    new RTL, all of the above  sign-off        +120.0  0     +5.5   0      
 engine   banks on the gcell grid,   sign-off        +36.2   0     +8.4   0            0, 0   5,389   Routing overflow
          alternating straps
 slice    on that engine             sign-off        +34.7   0     +7.6   0            0, 0   49,713  Closure
+slice    functional ECO, 4 cells    sign-off        +34.7   0     +7.6   0            0, 0   49,713  Functional ECO
 =======  =========================  ==============  ======  ====  =====  ===========  =====  ======  =====================
 
 The clock trees, their settings and the hold buffers are in the record
@@ -90,3 +91,9 @@ rows are the layouts of commit 52081c5's scripts on the same RTL, from
 the clean-checkout run of commit 74a32cc: the engine's SIGNOFF PASS and
 the slice's SIGNOFF OPEN on its mutant score alone, the deck's DRC and
 LVS clean (record Closure, Second round).
+
+The last row is release 1.1's slice with the functional ECO of release
+1.2, from the clean-checkout run of commit c729866 (record Closure, Third
+round). The ECO's incremental global route reported no overflow, and its
+DRC counts are the router's markers and the deck's judged violations. The
+clean build's ECO report and path report equal the working tree's.

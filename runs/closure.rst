@@ -297,3 +297,72 @@ Release 1.1 is commit 74a32cc (tagged ``v1.1``), from which the
 clean-checkout run rebuilt every layout, with the slice's mutant score
 open: the design is not signed off. Later commits are documents and
 records.
+
+Third round: release 1.2
+========================
+
+A read of release 1.1 found three faults (design review, rows P1 to P3).
+P1, gain points lost while the engines' clocks are parked, is a design
+fault, fixed in the top's clock control and applied to the released
+routed slice as a functional ECO (record Functional ECO). P2 and P3 are
+faults of the specification, now fixed in the interface. The bench gained
+cases for all three, the model follows the P3 rule, and the partitions'
+benches now run inside the patched top. The partitions' RTL, synthesis
+and layouts did not change.
+
+Sign-off from a clean checkout
+------------------------------
+
+``make signoff`` ran on a fresh clone of commit c729866, with an empty
+build folder and an empty home folder, from 09:02 to 10:46 UTC (104
+minutes). It built the released layouts, applied the ECO
+(``eco-slice``), and ran the sign-off command on the engine, the fading
+partition and the ECO'd slice (``signoff/slice_eco.toml``)::
+
+    SIGNOFF PASS engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fading: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN slice (not signed off): 29 passed; open: mutants; not applicable: lock, antenna, rebuilt, faults
+
+No copy of the locked limits stood beside that clone, so its lock check
+had nothing to compare (n/a); the lock passes in the working tree, and
+the release runs below checked it on the same build. The slice's run
+judges the ECO'd layout against the patched RTL: its frozen check
+(4 cells added, none moved or removed, 9 nets rerouted), equivalence with
+the patched top's synthesis, the RTL check, the bench on the synthesized
+and final netlists, timing in both modes at SS and FF, the deck's DRC on
+150 of 750 windows (53 minutes, no judged violation), LVS, drop, levels
+and record all pass. The record check passed at every level, so the
+figures lie within 2% of ``runs/signoff.csv``. The mutant check drew the
+same thirty mutants from the patched RTL and left the same five
+survivors (25 of 30); the row stays in ``signoff/pending``.
+
+=========  ==========  ==========  ===========  ============  ===========
+level      setup (ps)  hold (ps)   power (mW)   mutants       verdict
+=========  ==========  ==========  ===========  ============  ===========
+engine     +36.2       +8.4        36.35        26/30, 19/20  PASS
+fading     +50.1       +10.4       9.18         29/30, 19/20  PASS
+slice      +34.7       +7.6        158.52       25/30, 18/20  OPEN
+=========  ==========  ==========  ===========  ============  ===========
+
+The engine's power rose from 36.17 to 36.35 mW because its bench now runs
+inside the patched top (record Functional ECO).
+
+Our own checks then passed on the clean build, every one of them, on the
+ECO'd slice: scan shift through every chain of each level (the slice's 44
+chains, 13,684 flops, longest 404), the four-state reset of the patched
+RTL, idle power running and parked (5.6% and 4.5%), SLVT (10.9%),
+utilization, channels, flat timing in both modes at SS and FF (+30.6 ps
+setup, +9.0 ps hold; insertion 410.3 ps, skew 59.3 ps), tap arrivals
+(0.5 ps spread at SS) and the hold buffers' share (1.89% at the top). The
+make step of the slice's run fails, as it must for a verdict short of
+PASS::
+
+    FAIL  signoff-slice_eco   (build/checks/logs/signoff-slice_eco.log)
+    pass  check-scan-engine
+    ...
+    pass  check-hold-share
+
+CI (``.ci/run`` on a fresh clone of commit 437e3d3 with an empty home
+folder) passed 13 of 13 steps in 11 minutes 18 seconds. Its function step
+now applies the ECO's patch first and runs sign-off's function checks on
+the patched RTL.

@@ -94,4 +94,30 @@ as in release 1.1. In both windows the fading partition is halted and its
 gate shut, so the new term opens no engine gate there. While the fading
 partition runs, an engine's gate was already open whenever frames flow.
 
-The whole sign-off of the ECO'd slice is in the Closure record.
+The whole sign-off of the ECO'd slice, in the clean-checkout ``make
+signoff`` of commit c729866, says SIGNOFF OPEN with 29 checks passed and
+only the mutant score open (Closure record, Third round). Its deck runs on
+the same 150 of the die's 750 windows as release 1.1's, and finds no
+judged violation in either. Of the markers in rules that stock blocks
+break too, which sign-off does not judge, the ECO adds seven in
+V5.M6.AUX.2, the V5 enclosure at M6, on the new nets' vias near the patch
+cells (x = 21.2, 66.4, 123.4, 124.2 (three) and 151.3 um, y = 170 to 178
+um), and removes two in M4.S.5, for 43,572 markers against 43,567.
+
+=======================================  ==============  ==============
+figure (sign-off, slice)                 release 1.1     after the ECO
+=======================================  ==============  ==============
+setup, worst of both modes at SS (ps)    +34.7           +34.7
+hold, worst of both modes at FF (ps)     +7.6            +7.6
+judged DRC violations                    0               0
+stock-rule DRC markers (150 windows)     43,567          43,572
+LVS                                      clean           clean
+drop at the engines' pins, VDD / VSS     1.83% / 1.98%   1.84% / 1.99%
+power on the workload (mW)               157.81          158.52
+=======================================  ==============  ==============
+
+The power rose because each engine's own run now reads 36.35 mW against
+36.17: the engines' bench runs inside the patched top, where an engine's
+clock also runs while the fading partition's does. We take the extra
+clock edges to fall in the workload's set-up, before its taps are
+enabled, but have not traced them.

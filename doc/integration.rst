@@ -21,9 +21,11 @@ Views
 ``make handoff`` writes every view from the final layouts into
 ``build/handoff``, one folder a level (``slice``, ``engine``,
 ``fading``), with a ``MANIFEST`` that lists each file with its level,
-corner or mode, checksum, and the commit and run that made it. The chip
-needs the slice's own views. The partitions' views are there for a chip
-team that wants to time the slice flat.
+corner or mode, checksum, and the commit and run that made it. The
+slice's views are those of release 1.2, the released layout with its
+functional ECO, which ``make handoff`` applies first. The chip needs the
+slice's own views. The partitions' views are there for a chip team that
+wants to time the slice flat.
 
 ==========================================  ===================================================
 file (``build/handoff/slice/``)             content
@@ -104,7 +106,9 @@ All eight slices are the same layout, so they see the same insertion at
 each corner. The chip's tree balances them by delivering the same arrival
 to every slice's ``clk`` pin. Figures are from the final layouts of
 commit 52081c5's scripts and their hand-off on 2026-12-21 at 04:37 UTC
-(``make clock-excerpt``).
+(``make clock-excerpt``). The ECO of release 1.2 left the clock tree as it
+was, and the hand-off of the ECO'd slice (2026-12-21 09:47 UTC, commit
+f3f00b3) reads the same figures within 0.1 ps.
 
 Port budgets
 ------------
@@ -201,15 +205,16 @@ every partition pin of their rail (Floorplan, Power). The strap figures
 are read from the final layout by ``make handoff``
 (``convolver_slice.supply.txt``, hand-off of 2026-12-21 04:37 UTC).
 
-On sign-off's workload the slice draws 157.8 mW, 225 mA on each rail at
-0.7 V, or about 5.6 mA a bump when the 40 bumps of a rail share it
-evenly. The four engines take 144.7 mW of it. The mesh is sized for 220 mW.
+On sign-off's workload the slice of release 1.2 draws 158.5 mW, 226 mA
+on each rail at 0.7 V, or about 5.7 mA a bump when the 40 bumps of a rail
+share it evenly. The four engines take 145.4 mW of it. The mesh is sized
+for 220 mW.
 The slice's static drop limit is 3% of each rail (21 mV), split into 2.4%
 (16.8 mV) for the top and 0.6% (4.2 mV) for each partition. The
 partitions' own runs read 0.20% / 0.26% (engine) and 0.24% / 0.22%
-(fading) on VDD / VSS, and the top reads 1.83% / 1.98% at the engines'
+(fading) on VDD / VSS, and the top reads 1.84% / 1.99% at the engines'
 pins, the worst place in the slice, so every share holds (runs record
-Closure).
+Closure, Third round).
 
 Estimates
 ---------
@@ -232,11 +237,18 @@ So these rest on estimates:
 Sign-off
 --------
 
-The slice's last whole sign-off run ended open with 28 checks passed, on
-the drop and on the engine's own run, whose mutant score is short of the
-bench's limit (Slice sign-off record). The fading partition's run passed,
-and the engine's passed every layout and timing check. What sign-off
-checked, and where it stopped:
+The slice of release 1.2 is release 1.1's layout with one functional ECO
+(``eco/``, runs record Functional ECO). ``make signoff`` from a clean
+checkout of commit c729866 rebuilt every level, applied the ECO and ran
+the sign-off command on each level (runs record Closure, Third round).
+The engine and the fading partition say SIGNOFF PASS. The slice says
+SIGNOFF OPEN with 29 checks passed: every check but the mutant score,
+which is short of the bench's bar and stands in ``signoff/pending``. The
+slice is therefore not signed off. Its configuration,
+``signoff/slice_eco.toml``, judges the ECO'd layout against the RTL as the
+ECO patches it, and holds the released layout as its frozen start (ports,
+pins, outline, clock tree and placement unchanged). What sign-off checked,
+and where it stopped:
 
 =====================  ============================================================
 check                  what it covered
@@ -245,17 +257,21 @@ timing                 both modes at SS and FF, with the partitions as their
                        Liberty views. Flat timing across the levels is ours
                        (``make flat-slice``, Clock tree document)
 DRC                    the kit's deck on 150 of the die's 750 windows, and the
-                       router's own check over the whole die
+                       router's own check over the whole die. Markers in the
+                       13 rules that stock blocks break too are not judged
 LVS                    the kit has no LVS deck: metal and vias traced to the
                        cells' pins, no devices extracted, and the partitions not
                        traced inside at the slice's level
 antenna                not applicable, the kit has no antenna rules
 equivalence, RTL       functional mode only (``scan_en`` low) and scan outputs not
-                       compared. The RTL check rests 24 of 4,171 compare points
-                       on 20,000 random cycles
+                       compared. The RTL check rests 23 of 4,202 compare points
+                       on 64 random runs of 20,000 cycles
 power                  activity from a run without cell delays, so no glitch power
 crossings              functional mode only
-drop                   open, as above
+drop                   1.84% / 1.99% (VDD / VSS) at the engines' pins against the
+                       top's 2.4%; 0.20% / 0.26% inside the engine and 0.24% /
+                       0.22% inside the fading partition, against 0.6% each
+mutants                open: 25 of 30 caught against 26 (``signoff/pending``)
 =====================  ============================================================
 
 The scan chains are not traced by sign-off. Our hand-off traces them

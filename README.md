@@ -11,22 +11,24 @@ top, with 38 SRAM macros.
 
 ![Routed slice: four tap engines in a 2x2 array, the fading partition below, the H-tree trunk and bar in the channels](doc/images/slice.png)
 
-**Status: not signed off.** One `make signoff` on a clean checkout of
-commit `74a32cc` rebuilt every level to GDS and ran the sign-off command
-on each (runs: Closure, Second round). The engine and the fading
-partition say SIGNOFF PASS. The slice says SIGNOFF OPEN: it passes every
-check, its deck's DRC, LVS, timing, drop, levels and record among them,
-but the mutant bar, 25 of 30 caught against 26, which stands in
-`signoff/pending` with its cause. The figures below come from that run
-and from the same layouts built in the working tree by the scripts of
-commit `52081c5` (runs: Closure, Second round); our own checks' are from
-`make checks` on those layouts.
+**Status: not signed off.** Release 1.2 is release 1.1's layout with one
+functional ECO on the routed slice, which fixes lost gain points while the
+engines' clocks are parked (`eco/`, runs: Functional ECO). One `make
+signoff` on a clean checkout of commit `c729866` rebuilt every level to
+GDS, applied the ECO and ran the sign-off command on each level (runs:
+Closure, Third round). The engine and the fading partition say SIGNOFF
+PASS. The ECO'd slice says SIGNOFF OPEN: it passes every check, the
+ECO's frozen check, equivalence with the patched RTL, its deck's DRC,
+LVS, timing, drop, levels and record among them, but the mutant bar, 25
+of 30 caught against 26, which stands in `signoff/pending` with its
+cause. The figures below come from that run, and our own checks' from
+the `make checks` that it ran on the same build.
 
 ## Targets and results
 
 | target (the specification's) | result | run |
 |---|---|---|
-| clock 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30/10 ps uncertainty | setup +36.2 / +50.1 / +34.7 ps (engine / fading / slice), TNS 0 | sign-off, each level |
+| clock 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30/10 ps uncertainty | setup +36.2 / +50.1 / +34.7 ps (engine / fading / slice after the ECO), TNS 0 | sign-off, each level |
 | hold at FF | +8.4 / +10.4 / +7.6 ps | sign-off, each level |
 | flat timing across both levels, SS and FF | setup +30.6 ps (SS), hold +9.0 ps (FF) in func; +858.1 ps and +9.0 ps in shift | `make check-flat` |
 | scan shift at 100 MHz, chains of at most 500 flops | 44 chains, 13,684 flops, longest 404, every chain shifts | `make check-scan-slice` |
@@ -38,13 +40,14 @@ commit `52081c5` (runs: Closure, Second round); our own checks' are from
 | channels between partitions at most 12 um | 11.970 to 11.994 um | `make check-floorplans` |
 | partitions M1 to M5, top to M7, M8 and M9 power | met | sign-off `routing`, floorplan check |
 | global routing without overflow before detailed routing | engine, fading and slice: no overflow at any step of the global route, at the platform's reserve | the flow's global route (runs: Routing overflow) |
-| insertion at most 600 ps, skew at most 100 ps (flat) | 410.2 ps, 59.2 ps at SS; 236.3 ps, 49.4 ps at FF | `make check-flat` |
+| insertion at most 600 ps, skew at most 100 ps (flat) | 410.3 ps, 59.3 ps at SS; 236.3 ps, 49.4 ps at FF | `make check-flat` |
 | engine tap arrivals within 15 ps | 0.5 ps at SS, 0.3 ps at FF | `make check-taps` |
 | hold buffers under 8% of cell area | 1.54% engine, 1.71% fading, 1.89% top | `make check-hold-share` |
 | idle standard-cell power at most 15% of full load, TT | 5.6% with input 0 running (3.07 of 55.1 mW), 4.5% parked with input 0 stopped (2.46 mW) | `make check-power` |
 | SLVT at most 25% of cells | 10.9% overall (engine 12.9%, fading 2.4%, top 6.2%) | `make check-slvt` |
-| static IR drop 3% per rail (0.6% per partition, 2.4% top), 1.5 mW per SRAM | engine 0.20% / 0.26%, fading 0.24% / 0.22%, top 1.83% / 1.98% (VDD / VSS, at the engines' pins); engine plus top 2.03% / 2.24% | sign-off `ir` |
+| static IR drop 3% per rail (0.6% per partition, 2.4% top), 1.5 mW per SRAM | engine 0.20% / 0.26%, fading 0.24% / 0.22%, top 1.84% / 1.99% (VDD / VSS, at the engines' pins); engine plus top 2.04% / 2.25% | sign-off `ir` |
 | DRC and LVS | no marker beyond a stock block's, LVS clean at every level | sign-off `drc`, `lvs` |
+| functional ECO: released cells kept | 4 cells added, none moved, removed or resized, 9 nets rerouted; ports, pins, outline and clock tree unchanged | sign-off `frozen`, `goals` (slice) |
 | mutants: 26 of 30 and 14 of 20 | engine 26/30, 19/20; fading 29/30, 19/20; **slice 25/30 (open)**, 18/20 | sign-off `mutants` |
 | coverage 90% of lines and branches | engine 99.5% / 98.8%, fading 100% / 100%, slice 99.8% / 99.5% | sign-off `coverage` |
 
@@ -55,36 +58,43 @@ windows of each die (150 of the slice's 750); the rest are unchecked.
 ## What is closed and what is open
 
 Closed: the specification, interface and review table, with the second
-review's cases 2 to 6 answered in the RTL, the model and the bench (rows
-S2 to S6); the bit-exact reference model and the coefficient design (L =
-7); the RTL; the self-checking bench (twelve runs), its inner probes and
-the RTL's own assertions; the partitions and the top routed to GDS with
-their views, the scripted H-tree, flat timing, the drop at the partitions'
-pins, global routing with no overflow at any level, the project's own
-checks, CI, `make signoff` and `make handoff` with the integration
-document.
+review's cases (rows S2 to S6) and the read of release 1.1 (rows P1 to
+P3) answered; the bit-exact reference model and the coefficient design
+(L = 7); the RTL of release 1.1 and the ECO patch of release 1.2; the
+self-checking bench (twelve runs, with the cases of rows P1 to P3), its
+inner probes and the RTL's own assertions; the partitions and the top
+routed to GDS with their views, the scripted H-tree, flat timing, the drop
+at the partitions' pins, global routing with no overflow at any level;
+the functional ECO on the routed slice with its own sign-off
+configuration; the project's own checks, CI, `make signoff` and `make
+handoff` with the integration document.
 
 Open:
 
 - `slice:mutants:all` (in `signoff/pending`): 25 of 30 caught against 26.
-  The five survivors change no output beat by our reading of the RTL (two
-  keep a clock gate open longer, one ends an engine's gate hold a
-  boundary early while its taps are all off, one repeats reads, one
-  inverts an address bit of a bank that gets no read enable then). The
-  RTL's assertions catch four of them, but the check strips assertions,
-  and its proofs of no change are cut at 20 s each, which `patience`
-  does not lengthen. By that reading no bench can catch them, and the
-  design and the draw stay as they are, so the slice cannot reach
-  SIGNOFF PASS on this check as it stands (runs: Closure, Second round).
-- The slice's setup slack fell from +120.0 to +34.7 ps when it was laid
-  out again on the engine's new views; its worst path is the top's own
-  adder path into output 0's accumulator (runs: Closure, Second round).
-- Release 1.1 is commit `74a32cc` (tag `v1.1`), cut from this README's
-  clean-checkout run with the slice's mutant row open. The engine's and
-  the fading partition's release runs (`--release`) on that build say
-  SIGNOFF PASS; the slice's release run was not made, since its open row
-  fails it by rule (runs: Closure, Second round). Release 1.0 was commit
-  `7356f6a`.
+  The ECO's patched RTL draws the same thirty mutants as release 1.1's and
+  keeps the same five survivors, which change no output beat by our
+  reading of the RTL (two keep a clock gate open longer, one ends an
+  engine's gate hold a boundary early while its taps are all off, one
+  repeats reads, one inverts an address bit of a bank that gets no read
+  enable then). The RTL's assertions catch four of them, but the check
+  strips assertions, and its proofs of no change are cut at 20 s each,
+  which `patience` does not lengthen. By that reading no bench can catch
+  them, and the design and the draw stay as they are, so the slice cannot
+  reach SIGNOFF PASS on this check as it stands (runs: Closure).
+- The ECO added 7 markers in one of the 13 DRC rules that stock blocks
+  break too (V5.M6.AUX.2, at the new nets' vias), which sign-off does not
+  judge, and removed 2 in another (runs: Functional ECO).
+- The specification states the fading partition's outcome for a reset
+  inside its slots only for frames every four cycles; the model stops on
+  any other case (Verification, Cases of the read of release 1.1).
+- The slice's setup slack is +34.7 ps, down from +120.0 ps before the
+  engine's routing fix; its worst path is the top's own adder path into
+  output 0's accumulator (runs: Closure, Second round).
+- Release 1.2 is commit `c729866` (tag `v1.2`), cut from this README's
+  clean-checkout run with the slice's mutant row open: it is not signed
+  off. Release 1.1 is commit `74a32cc` (tag `v1.1`), whose layout `make`
+  still builds from `rtl/`; release 1.0 was commit `7356f6a`.
 
 ## Using it
 
@@ -93,17 +103,23 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the model's self-test and flatness check, the engine through
+checks on the RTL as the ECO patches it, the model's self-test and flatness check, the engine through
 global and detailed placement with its layout, floorplan and equivalence
 checks, the fading partition's placement, and sign-off's early check on all
 three levels, and closes with a count of passed and failed steps. It takes
-about 15 minutes on a clean clone.
+about 12 minutes on a clean clone.
 
 `make signoff` rebuilds every level from a clean checkout to GDS (about 8
-minutes at eight threads), then runs the sign-off command on the engine,
-the fading partition and the slice, one at a time, each into
-`build/signoff/LEVEL`, and our own checks; a level's step passes only on
-SIGNOFF PASS. `make handoff` writes the views for chip integration
+minutes at eight threads), applies the functional ECO to the slice, then
+runs the sign-off command on the engine, the fading partition and the
+ECO'd slice (`signoff/slice_eco.toml`), one at a time, each into
+`build/signoff/NAME`, and our own checks; a level's step passes only on
+SIGNOFF PASS. It took 104 minutes on a clean clone.
+
+`make eco-slice` runs the functional ECO alone: it applies the patches in
+`eco/` to a copy of the RTL, synthesizes the patched top and the changed
+logic, and runs the ECO stage on the released routed slice, then the
+flow's final report and GDS merge (`eco/README.rst`). `make handoff` writes the views for chip integration
 (Integration document).
 `make checks` runs our own checks alone (Implementation checks document).
 
@@ -118,7 +134,8 @@ names, with their versions and the step each one runs.
 | folder | contents |
 |---|---|
 | `doc/` | specification (`plan.rst`), interface specification, design review, port budgets, floorplan, clock tree, verification plan, implementation checks, coefficient flatness (generated) |
-| `rtl/`, `macros/` | the RTL, one module per file; behavioural models of the three SRAM macros |
+| `rtl/`, `macros/` | the RTL of release 1.1, one module per file; behavioural models of the three SRAM macros |
+| `eco/` | the functional ECO of release 1.2: the RTL patch with its reason and the changed logic |
 | `model/` | the bit-exact reference model, the coefficient design and the model's self-test |
 | `tb/`, `tests/` | the self-checking bench, its generated cases and the scripts that write them; own check benches |
 | `constraints/` | SDC by level and mode |

@@ -167,11 +167,10 @@ layout copy above now keeps a netlist and its report together.
 Latest results
 --------------
 
-These come from ``make checks`` on the final layouts of commit 52081c5's
-scripts (the engine's layout of the run record Routing overflow, and the
-slice laid out again on its views), with the parasitics that the flow
-extracted, run in the working tree on 2026-12-21 at 04:00 UTC. The
-clean-checkout run of the runs record Closure repeats them.
+These come from the ``make checks`` of the clean-checkout ``make
+signoff`` of commit c729866 (runs record Closure, Third round): the
+partitions' final layouts and the ECO'd slice, with the parasitics that
+the flow extracted, and the four-state reset on the patched RTL.
 
 ==================  ======================================================  =======
 check               figure                                                  verdict
@@ -187,7 +186,7 @@ SLVT share          engine 12.9%, fading 2.4%, top 6.2%, slice 10.9%        pass
 utilization         engine 52.5%, fading 55.2%                              pass
 channels            11.970 to 11.994 um, six channels                       pass
 flat timing         func: setup +30.6 ps (SS), hold +9.0 ps (FF); shift:    pass
-                    +858.1 and +9.0 ps; insertion 410.2 ps and skew 59.2
+                    +858.1 and +9.0 ps; insertion 410.3 ps and skew 59.3
                     ps at SS, 236.3 and 49.4 ps at FF
 tap arrivals        engine taps within 0.5 ps at SS and 0.3 ps at FF        pass
 hold buffers        engine 1.54%, fading 1.71%, top 1.89% of cell area      pass

@@ -612,6 +612,16 @@ its history restart went unchecked (slice), and engine 0's taps had no
 ``RATE_FINE`` (engine). Engine 1 now changes input at the end of the run,
 and taps 0 to 3 have fine parts.
 
+For release 1.2 the slice's configuration judges the RTL as the ECO
+patches it, and the runs carry the cases of rows P1 to P3. The
+clean-checkout run of commit c729866 gave the same figures on draw 0:
+slice 25 of 30 and 18 of 20, with the same five survivors, engine 26 of
+30 and 19 of 20, fading 29 of 30 and 19 of 20. Draws 2 and 3 were not run
+again. Coverage of the patched RTL is 905 of 907 lines and 419 of 421
+branches in the slice's run (the two lines and one branch of
+``history_window`` and one branch of ``tap_engine`` that the engine's run
+also misses).
+
 The survivors of draw 0 cannot change an output, so no run at the ports
 can catch them. The inner checks catch those marked below, which we
 checked by putting each change into a copy of the RTL by hand.

@@ -47,7 +47,7 @@ the `make checks` that it ran on the same build.
 | SLVT at most 25% of cells | 10.9% overall (engine 12.9%, fading 2.4%, top 6.2%) | `make check-slvt` |
 | static IR drop 3% per rail (0.6% per partition, 2.4% top), 1.5 mW per SRAM | engine 0.20% / 0.26%, fading 0.24% / 0.22%, top 1.84% / 1.99% (VDD / VSS, at the engines' pins); engine plus top 2.04% / 2.25% | sign-off `ir` |
 | DRC and LVS | no marker beyond a stock block's, LVS clean at every level | sign-off `drc`, `lvs` |
-| functional ECO: released cells kept | 4 cells added, none moved, removed or resized, 9 nets rerouted; ports, pins, outline and clock tree unchanged | sign-off `frozen`, `goals` (slice) |
+| the ECO's own targets: at most one cell an engine, no released cell moved or removed | 4 cells added, none moved, removed or resized, 9 nets rerouted; ports, pins, outline and clock tree unchanged | sign-off `frozen`, `goals` (slice) |
 | mutants: 26 of 30 and 14 of 20 | engine 26/30, 19/20; fading 29/30, 19/20; **slice 25/30 (open)**, 18/20 | sign-off `mutants` |
 | coverage 90% of lines and branches | engine 99.5% / 98.8%, fading 100% / 100%, slice 99.8% / 99.5% | sign-off `coverage` |
 

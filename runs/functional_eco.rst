@@ -44,6 +44,16 @@ placement moved only the four new cells (0.8 um at most), since every
 released cell was held. The router's incremental pass ended with no
 violation, and the antenna check found none.
 
+The first runs of the stage stopped in detailed placement, which failed
+on all four new cells (DPL-0036). Two causes were seen. The spot, then
+the middle of every pin that a new cell joins, fell inside an engine,
+since the fading gate register's net spans the die; the spot now leaves
+that net out. And no site was free, because the flow fills every row: the
+stage took out only the FILLER cells at first, while the flow's fill list
+also holds the DECAP cells, so it now takes out any cell of the flow's
+fill list near the spot. With both changes the placement moved each new
+cell by at most 0.8 um.
+
 Timing through the changed logic
 --------------------------------
 

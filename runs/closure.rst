@@ -366,3 +366,28 @@ CI (``.ci/run`` on a fresh clone of commit 437e3d3 with an empty home
 folder) passed 13 of 13 steps in 11 minutes 18 seconds. Its function step
 now applies the ECO's patch first and runs sign-off's function checks on
 the patched RTL.
+
+Release runs
+~~~~~~~~~~~~
+
+On the same clean build, with a copy of the locked limits beside the
+clone so that the lock check ran, ``signoff run signoff/LEVEL.toml
+--release`` says SIGNOFF PASS for the engine (10:48 to 11:02 UTC) and
+for the fading partition (11:02 to 11:16 UTC), with 29 checks passed
+each. The ECO'd slice's release run (11:16 to 12:11 UTC) passed every
+other check, lock and frozen among them, and failed on its pending mutant
+row alone, since the release bars allow nothing open::
+
+    SIGNOFF FAIL slice (not signed off): 30 passed; failed: mutants; not applicable: antenna, rebuilt, faults
+
+Release 1.2 is commit c729866 (tagged ``v1.2``), from which the
+clean-checkout run rebuilt every layout and applied the ECO, with the
+slice's mutant score open: the design is not signed off. Later commits
+are documents and records, and three make rules that the run does not
+use: the slice's picture is drawn from the ECO'd layout, the ECO stage
+runs again after a restart of the slice's flow, and the hand-off's make
+include comes after the ECO's. CI on a fresh clone of commit ca3e0e5,
+which holds all three, passed 13 of 13 steps in 13 minutes 9 seconds,
+and ``make handoff`` and ``make checks-faults`` passed in the working tree
+on the ECO'd slice (every own check failing on its spoiled input, as it
+must).

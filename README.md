@@ -93,8 +93,13 @@ Open:
   output 0's accumulator (runs: Closure, Second round).
 - Release 1.2 is commit `c729866` (tag `v1.2`), cut from this README's
   clean-checkout run with the slice's mutant row open: it is not signed
-  off. Release 1.1 is commit `74a32cc` (tag `v1.1`), whose layout `make`
-  still builds from `rtl/`; release 1.0 was commit `7356f6a`.
+  off. On that build the release runs (`--release`) of the engine and the
+  fading partition say SIGNOFF PASS, and the slice's fails on its open
+  mutant row alone, as the release bars require (runs: Closure, Third
+  round). Later commits are documents, records and three make rules that
+  `make signoff` does not use. Release 1.1 is commit `74a32cc` (tag
+  `v1.1`), whose layout `make` still builds from `rtl/`; release 1.0 was
+  commit `7356f6a`.
 
 ## Using it
 

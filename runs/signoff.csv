@@ -9,7 +9,7 @@ engine,excepted_endpoints,0
 engine,exceptions,1
 engine,hold_slack_ns,0.008442
 engine,period_ns,1
-engine,power_mw,36.173
+engine,power_mw,36.3512
 engine,setup_slack_ns,0.036218
 engine,synth_cells,17434
 engine,timed_endpoints,11856
@@ -41,7 +41,7 @@ slice,hold_slack_ns,0.007557
 slice,latency_spread_cycles,0
 slice,max_delays_ns,1
 slice,period_ns,1
-slice,power_mw,157.81
+slice,power_mw,158.523
 slice,setup_slack_ns,0.034701
 slice,synth_cells,4657
 slice,timed_endpoints,6080

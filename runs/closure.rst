@@ -345,7 +345,9 @@ slice      +34.7       +7.6        158.52       25/30, 18/20  OPEN
 =========  ==========  ==========  ===========  ============  ===========
 
 The engine's power rose from 36.17 to 36.35 mW because its bench now runs
-inside the patched top (record Functional ECO).
+inside the patched top (record Functional ECO). Both power figures were
+then recorded in ``runs/signoff.csv`` from power runs with ``--record``
+on the clean build.
 
 Our own checks then passed on the clean build, every one of them, on the
 ECO'd slice: scan shift through every chain of each level (the slice's 44

@@ -15,8 +15,6 @@ include tools/tools.mk
 
 # Layout flow of a level
 results = build/$(1)/results/asap7/$(1)/base
-# The final layout of a level: the slice's is the ECO'd one (flow/slice/eco.mk)
-final_results = $(if $(filter slice,$(1)),$(SLICE_FINAL_RESULTS),$(call results,$(1)))
 flow = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/build/$(1) $(ORFS_TOOLS) \
 	-o $(CURDIR)/$(call results,$(1))/1_2_yosys.v -o $(CURDIR)/$(call results,$(1))/1_2_yosys.sdc
@@ -139,7 +137,6 @@ ci:
 	bash scripts/ci.sh
 
 -include flow/slice/slice.mk
--include flow/slice/eco.mk
 include scripts/checks.mk
 
 # Hand-off views for chip integration, from the final layouts above

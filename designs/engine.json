@@ -39,7 +39,7 @@
       "rtl/fading_settings.v",
       "rtl/gain_link.v",
       "rtl/output_stage.v",
-      "build/eco/source/rtl/partition_clock_control.v",
+      "rtl/partition_clock_control.v",
       "rtl/ram_256x32.v",
       "rtl/reset_synchronizer.v",
       "rtl/slice_ingress.v",

@@ -37,7 +37,7 @@
       "rtl/history_window.v",
       "rtl/interpolator.v",
       "rtl/output_stage.v",
-      "build/eco/source/rtl/partition_clock_control.v",
+      "rtl/partition_clock_control.v",
       "rtl/reset_synchronizer.v",
       "rtl/slice_ingress.v",
       "rtl/tap_coefficients.v",

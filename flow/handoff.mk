@@ -14,18 +14,17 @@ handoff_design.slice := convolver_slice
 
 # The flow's session on a level's saved layout, with the corners named
 handoff_run = $(call flow,$(1)) NUM_CORES=$(HANDOFF_THREADS) CORNERS="$(2)" \
-	$(if $(filter slice,$(1)),FLOW_VARIANT=$(SLICE_FINAL_VARIANT)) \
 	RUN_SCRIPT=$(CURDIR)/flow/scripts/$(3) RUN_LOG_NAME_STEM=$(basename $(3))_$(4) $(5) run
 
 # Layout: GDS (the slice's with both partitions merged), netlist, and the
 # parasitics. The kit has one set of extraction rules, so each corner's
 # SPEF is the one extraction of the final layout.
-$(HANDOFF_WORK)/%/layout.stamp: $$(call final_results,$$*)/6_final.odb
+$(HANDOFF_WORK)/%/layout.stamp: $$(call results,$$*)/6_final.odb
 	rm -rf $(HANDOFF)/$* && mkdir -p $(HANDOFF)/$* $(HANDOFF_WORK)/$*
-	cp $(call final_results,$*)/6_final.gds $(HANDOFF)/$*/$(handoff_design.$*).gds
-	cp $(call final_results,$*)/6_final.v $(HANDOFF)/$*/$(handoff_design.$*).v
+	cp $(call results,$*)/6_final.gds $(HANDOFF)/$*/$(handoff_design.$*).gds
+	cp $(call results,$*)/6_final.v $(HANDOFF)/$*/$(handoff_design.$*).v
 	for label in $(foreach corner,$(HANDOFF_CORNERS),$(corner_label.$(corner))); do \
-		cp $(call final_results,$*)/6_final.spef $(HANDOFF)/$*/$(handoff_design.$*).$$label.spef; \
+		cp $(call results,$*)/6_final.spef $(HANDOFF)/$*/$(handoff_design.$*).$$label.spef; \
 	done
 	touch $@
 
@@ -40,11 +39,11 @@ $(HANDOFF_WORK)/engine/views.stamp $(HANDOFF_WORK)/fading/views.stamp: $(HANDOFF
 # The slice's own LEF and Liberty, in the same way: one corner a session,
 # from its final SDC without the driving cells
 slice_abstract = $(HANDOFF_WORK)/slice_views/results/asap7/slice/base
-$(HANDOFF_WORK)/slice/views.stamp: $(call final_results,slice)/6_final.odb $(HANDOFF_WORK)/slice/layout.stamp
+$(HANDOFF_WORK)/slice/views.stamp: $(call results,slice)/6_final.odb $(HANDOFF_WORK)/slice/layout.stamp
 	rm -rf $(HANDOFF_WORK)/slice_views && mkdir -p $(slice_abstract)
 	cp $< $(slice_abstract)/6_final.odb
-	cp $(call final_results,slice)/6_final.spef $(slice_abstract)/
-	sed '/^set_driving_cell/d' $(call final_results,slice)/6_final.sdc > $(slice_abstract)/6_final.sdc
+	cp $(call results,slice)/6_final.spef $(slice_abstract)/
+	sed '/^set_driving_cell/d' $(call results,slice)/6_final.sdc > $(slice_abstract)/6_final.sdc
 	for corner in $(HANDOFF_CORNERS); do \
 		$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk \
 			WORK_HOME=$(CURDIR)/$(HANDOFF_WORK)/slice_views $(ORFS_TOOLS) NUM_CORES=$(HANDOFF_THREADS) \
@@ -60,7 +59,7 @@ $(HANDOFF_WORK)/slice/views.stamp: $(call final_results,slice)/6_final.odb $(HAN
 # resolved to numbers, each checked in a second session against the
 # budgets as written (a partition's link budgets also go into a file of
 # their own)
-$(HANDOFF_WORK)/%/sdc.stamp: $$(call final_results,$$*)/6_final.odb $(HANDOFF_WORK)/%/layout.stamp constraints/%.sdc constraints/%_func.sdc constraints/%_shift.sdc
+$(HANDOFF_WORK)/%/sdc.stamp: $$(call results,$$*)/6_final.odb $(HANDOFF_WORK)/%/layout.stamp constraints/%.sdc constraints/%_func.sdc constraints/%_shift.sdc
 	for mode in $(HANDOFF_MODES); do \
 		for corner in $(HANDOFF_CORNERS); do \
 			case $$corner in slow) label=ss;; fast) label=ff;; esac; \
@@ -79,7 +78,7 @@ $(HANDOFF_WORK)/%/sdc.stamp: $$(call final_results,$$*)/6_final.odb $(HANDOFF_WO
 	touch $@
 
 # Pins by edge and the supply straps of each level, from its final layout
-$(HANDOFF_WORK)/%/boundary.stamp: $$(call final_results,$$*)/6_final.odb $(HANDOFF_WORK)/%/layout.stamp
+$(HANDOFF_WORK)/%/boundary.stamp: $$(call results,$$*)/6_final.odb $(HANDOFF_WORK)/%/layout.stamp
 	$(call handoff_run,$*,slow,handoff_boundary.tcl,boundary,HANDOFF_OUT=$(CURDIR)/$(HANDOFF)/$*/$(handoff_design.$*)) \
 		> $(HANDOFF_WORK)/boundary_$*.log 2>&1 || { tail -5 $(HANDOFF_WORK)/boundary_$*.log; exit 1; }
 	touch $@
@@ -89,7 +88,7 @@ $(HANDOFF_WORK)/%/boundary.stamp: $$(call final_results,$$*)/6_final.odb $(HANDO
 $(HANDOFF_WORK)/slice/scan.stamp: $(HANDOFF_WORK)/engine/scan.stamp $(HANDOFF_WORK)/fading/scan.stamp
 $(HANDOFF_WORK)/slice/scan.stamp: HANDOFF_PARTITION_CHAINS = $(foreach level,engine fading,\
 	$(handoff_design.$(level)) $(CURDIR)/$(HANDOFF)/$(level)/$(handoff_design.$(level)).scan_chains.txt)
-$(HANDOFF_WORK)/%/scan.stamp: $$(call final_results,$$*)/6_final.odb $(HANDOFF_WORK)/%/layout.stamp
+$(HANDOFF_WORK)/%/scan.stamp: $$(call results,$$*)/6_final.odb $(HANDOFF_WORK)/%/layout.stamp
 	$(call handoff_run,$*,slow,handoff_scan.tcl,scan,HANDOFF_OUT=$(CURDIR)/$(HANDOFF)/$*/$(handoff_design.$*).scan_chains.txt \
 		HANDOFF_PARTITION_CHAINS="$(HANDOFF_PARTITION_CHAINS)") > $(HANDOFF_WORK)/scan_$*.log 2>&1 \
 		|| { tail -5 $(HANDOFF_WORK)/scan_$*.log; exit 1; }
@@ -101,15 +100,15 @@ handoff_stamps = $(foreach level,$(HANDOFF_LEVELS),$(foreach part,layout views s
 # The layouts are brought up to date first, so that a clean checkout
 # builds everything
 .PHONY: handoff handoff-taps
-handoff: finish-engine finish-fading views-slice final-slice eco-slice $$(handoff_stamps) handoff-taps
+handoff: finish-engine finish-fading views-slice final-slice $$(handoff_stamps) handoff-taps
 	python3 scripts/handoff_manifest.py $(HANDOFF) > $(HANDOFF)/MANIFEST
 	cat $(HANDOFF)/MANIFEST
 
 # Tap arrivals of the final slice, with the clock pin's insertion
 handoff-taps: $(HANDOFF_WORK)/slice/layout.stamp
-	$(MAKE) --no-print-directory taps-slice TAP_STAGE=6_final TAP_VARIANT=$(SLICE_FINAL_VARIANT) > $(HANDOFF_WORK)/taps.log 2>&1 \
+	$(MAKE) --no-print-directory taps-slice TAP_STAGE=6_final > $(HANDOFF_WORK)/taps.log 2>&1 \
 		|| { tail -5 $(HANDOFF_WORK)/taps.log; exit 1; }
-	cp build/slice/reports/asap7/slice/$(SLICE_FINAL_VARIANT)/6_final_taps.rpt $(HANDOFF)/slice/convolver_slice.taps.txt
+	cp build/slice/reports/asap7/slice/base/6_final_taps.rpt $(HANDOFF)/slice/convolver_slice.taps.txt
 
 # Clock figures of the hand-off for the clock tree document
 .PHONY: clock-excerpt

@@ -29,12 +29,12 @@ need_simulator = $(if $(value four_state_sim),,$(error four_state_sim is not def
 typical_libs.engine := '$$(TC_NLDM_LIB_FILES) $$(MACRO_LIBS)'
 typical_libs.fading := '$$(TC_NLDM_LIB_FILES) $$(MACRO_LIBS)'
 typical_libs.slice := '$$(TC_NLDM_LIB_FILES) $(foreach design,tap_engine fading_generator,$(CURDIR)/$(SLICE_VIEWS)/$(design)_typical.lib)'
-final_spef = $(if $(filter 6_final,$(checks_stage.$(1))),$(call final_results,$(1))/6_final.spef)
+final_spef = $(if $(filter 6_final,$(checks_stage.$(1))),$(call results,$(1))/6_final.spef)
 
 .PHONY: $(addprefix checks-layout-,$(CHECK_LEVELS))
 $(addprefix checks-layout-,$(CHECK_LEVELS)): checks-layout-%:
 	rm -rf $(call snapshot,$*) && mkdir -p $(call snapshot,$*)
-	cp $(call final_results,$*)/$(checks_stage.$*).odb build/$*/reports/asap7/$*/base/scan_chains.txt $(call snapshot,$*)/
+	cp $(call results,$*)/$(checks_stage.$*).odb build/$*/reports/asap7/$*/base/scan_chains.txt $(call snapshot,$*)/
 	$(if $(call final_spef,$*),cp $(call final_spef,$*) $(CHECKS)/$*/layout.spef)
 	$(call check_flow,$*) CORNERS=typical TYPICAL_LIB_FILES=$(typical_libs.$*) run \
 		RUN_SCRIPT=$(CURDIR)/scripts/write_layout.tcl RUN_LOG_NAME_STEM=write_layout LAYOUT_STAGE=$(checks_stage.$*) \
@@ -57,13 +57,13 @@ $(addprefix check-scan-,$(CHECK_LEVELS)): check-scan-%: checks-layout-% $$(scan_
 		--simulate '$(call four_state_sim,{files},{top})' --work $(CHECKS)/scan/$* $(SCAN_FAULT) \
 		> $(CHECKS)/scan/$*/result.txt; status=$$?; grep -v "order as reported" $(CHECKS)/scan/$*/result.txt; exit $$status
 
-# Four-state reset of the slice RTL, as patched by the ECO, from unknown flops
+# Four-state reset of the slice RTL from unknown flops
 .PHONY: check-reset-x
-check-reset-x: $(ECO)/source.stamp
+check-reset-x:
 	$(need_simulator)
 	mkdir -p $(CHECKS)/reset
 	python3 scripts/cell_models.py $(CHECKS)/reset/cells.v
-	printf "%s\n" $(filter-out $(RESET_FAULT_SWAP),$(eco_files)) $(RESET_FAULT_FILES) $(MACRO_MODELS) \
+	printf "%s\n" $(filter-out $(RESET_FAULT_SWAP),$(call level_files,slice)) $(RESET_FAULT_FILES) $(MACRO_MODELS) \
 		$(CHECKS)/reset/cells.v tests/reset/slice_reset_x_tb.sv > $(CHECKS)/reset/files.f
 	$(call four_state_sim,$(CHECKS)/reset/files.f,slice_reset_x_tb) > $(CHECKS)/reset/reset.log 2>&1; \
 		status=$$?; grep -E "^edge|^FIGURE|^RESET X" $(CHECKS)/reset/reset.log; \
@@ -118,11 +118,11 @@ check-flat:
 	$(checks_make) flat-slice
 
 check-taps:
-	$(checks_make) taps-slice TAP_STAGE=6_final TAP_VARIANT=$(SLICE_FINAL_VARIANT)
+	$(checks_make) taps-slice TAP_STAGE=6_final
 
 check-hold-share:
 	$(checks_make) hold-share-engine hold-share-fading HOLD_STAGE=6_final
-	$(checks_make) hold-share-slice HOLD_STAGE=6_final HOLD_VARIANT=$(SLICE_FINAL_VARIANT)
+	$(checks_make) hold-share-slice HOLD_STAGE=6_final
 
 # Every check, each to its own log, and a summary
 OWN_CHECKS := check-scan-engine check-scan-fading check-scan-slice check-reset-x check-power check-slvt check-floorplans \
@@ -146,8 +146,8 @@ expect_failure = if $(2) > $(CHECKS)/faults/$(1).log 2>&1; then echo "$(1): pass
 checks-faults: $(addprefix checks-layout-,$(CHECK_LEVELS))
 	rm -rf $(CHECKS)/faults && mkdir -p $(CHECKS)/faults/power
 	@$(call expect_failure,scan_cut_chain,$(checks_make) check-scan-engine SCAN_FAULT="--cut 3",chain 3: the pattern never arrives)
-	sed -e 's/= reset_active | /= /' $(ECO)/source/rtl/partition_clock_control.v > $(CHECKS)/faults/partition_clock_control.v
-	@$(call expect_failure,reset_closed_gates,$(checks_make) check-reset-x RESET_FAULT_SWAP=$(ECO)/source/rtl/partition_clock_control.v \
+	sed -e 's/= reset_active | /= /' rtl/partition_clock_control.v > $(CHECKS)/faults/partition_clock_control.v
+	@$(call expect_failure,reset_closed_gates,$(checks_make) check-reset-x RESET_FAULT_SWAP=rtl/partition_clock_control.v \
 		RESET_FAULT_FILES=$(CHECKS)/faults/partition_clock_control.v,RESET X FAIL)
 	sed -e 's/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $(CHECKS)/engine/layout.def > $(CHECKS)/faults/slvt.def
 	@$(call expect_failure,slvt_swapped,python3 scripts/check_slvt.py $(CHECKS)/faults/slvt.def \
@@ -163,13 +163,13 @@ checks-faults: $(addprefix checks-layout-,$(CHECK_LEVELS))
 	mkdir -p $(CHECKS)/faults/sdc && cp constraints/slice*.sdc $(CHECKS)/faults/sdc/
 	echo "set_clock_latency -source 250 [get_clocks clk]" >> $(CHECKS)/faults/sdc/slice.sdc
 	@$(call expect_failure,flat_late_clock,$(checks_make) flat-slice FLAT_SDC_DIR=$(CHECKS)/faults/sdc FLAT_DIR=$(CHECKS)/faults/flat,over 600 ps)
-	@$(call expect_failure,taps_slow_bar,$(checks_make) taps-slice TAP_STAGE=6_final TAP_VARIANT=$(SLICE_FINAL_VARIANT) TAP_FAULT=htree_east,spread)
+	@$(call expect_failure,taps_slow_bar,$(checks_make) taps-slice TAP_STAGE=6_final TAP_FAULT=htree_east,spread)
 
 # Every level to GDS, sign-off of each, then our own checks. Each run goes
 # to build/signoff/LEVEL, where the slice's run finds the partitions' own
 # runs and their power.
-SIGNOFF_LAYOUT_TARGETS ?= finish-engine finish-fading views-slice final-slice eco-slice
-SIGNOFF_CONFIGS := engine fading slice_eco
+SIGNOFF_LAYOUT_TARGETS ?= finish-engine finish-fading views-slice final-slice
+SIGNOFF_CONFIGS := engine fading slice
 SIGNOFF_THREADS := 6
 
 # A level's whole run; only SIGNOFF PASS passes the step

@@ -29,11 +29,9 @@ verdict() {
     grep -qE "^SIGNOFF (PARTIAL|PASS)" "$1"
 }
 
-# Function: lock, design, bench, coverage and mutants on the RTL as the
-# ECO patches it
+# Function: lock, design, bench, coverage and mutants on the slice's RTL
 run_function() {
-    make --no-print-directory eco-source || return 1
-    signoff run signoff/slice_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function \
+    signoff run signoff/slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function \
         > build/ci/function_verdict.log 2>&1
     cat build/ci/function_verdict.log
     verdict build/ci/function_verdict.log

@@ -79,8 +79,8 @@ final-slice: finish-slice
 	cp $(call results,slice)/6_final.def build/slice/final.def
 	cp $(call results,slice)/6_final.gds build/slice/final.gds
 
-# Picture of the final layout, after the ECO (doc/images/slice.png)
-picture-slice: build/eco/final.def
+# Picture of the final layout (doc/images/slice.png)
+picture-slice: build/slice/final.def
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(CURDIR)/$< PICTURE_LEFS="$(SLICE_VIEW_LEFS)" \
 		PICTURE_RESOLUTION=0.5 PICTURE_PNG=$(CURDIR)/doc/images/slice.png \
@@ -92,7 +92,6 @@ picture-slice: build/eco/final.def
 TAP_STAGE ?= 4_cts
 taps-slice:
 	$(call flow,slice) NUM_CORES=$(SLICE_THREADS) TAP_STAGE=$(TAP_STAGE) TAP_FAULT=$(TAP_FAULT) \
-		$(if $(TAP_VARIANT),FLOW_VARIANT=$(TAP_VARIANT)) \
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_taps.tcl RUN_LOG_NAME_STEM=slice_taps run
 
 taps-fault-slice:
@@ -104,7 +103,7 @@ taps-fault-slice:
 # Flat timing across both levels in both modes, from each level's final
 # netlist and parasitics (FLAT_RESULTS: the folder of each level's
 # 6_final.v and 6_final.spef)
-FLAT_RESULTS ?= $(foreach level,slice engine fading,$(level)=$(call final_results,$(level)))
+FLAT_RESULTS ?= $(foreach level,slice engine fading,$(level)=$(call results,$(level)))
 flat_results = $(patsubst $(1)=%,%,$(filter $(1)=%,$(FLAT_RESULTS)))
 flat_cell_libs = $(foreach vt,R L SL,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
@@ -137,10 +136,9 @@ flat-slice:
 
 # Hold buffers' share of the top's own cell area
 hold-share-slice:
-	$(call flow_run,slice,hold_buffer_share.tcl,NUM_CORES=$(SLICE_THREADS) HOLD_STAGE=$(HOLD_STAGE) HOLD_SHARE_LIMIT=$(HOLD_SHARE_LIMIT) \
-		FLOW_VARIANT=$(or $(HOLD_VARIANT),base)) \
+	$(call flow_run,slice,hold_buffer_share.tcl,NUM_CORES=$(SLICE_THREADS) HOLD_STAGE=$(HOLD_STAGE) HOLD_SHARE_LIMIT=$(HOLD_SHARE_LIMIT)) \
 		> build/slice/hold_share.log || { grep -E "hold buffers|Error" build/slice/hold_share.log; exit 1; }
-	@cat build/slice/reports/asap7/slice/$(or $(HOLD_VARIANT),base)/hold_buffer_share.txt
+	@cat build/slice/reports/asap7/slice/base/hold_buffer_share.txt
 
 # Placed timing in both modes at both corners (SLICE_STAGE: 3_3_place_gp,
 # 3_place or 3_6_place_repair_timing)

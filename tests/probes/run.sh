@@ -2,8 +2,8 @@
 # Every run of the slice bench with the inner checks: run.sh [RUN ...], from the repository root
 set -e
 
-# The RTL as the ECO patches it (make eco-source), or DESIGN=designs/slice.json for the released RTL
-design=${DESIGN:-build/eco/designs/slice.json}
+# The slice's design file, or DESIGN=another one
+design=${DESIGN:-designs/slice.json}
 work=build/verif3/probes
 mkdir -p "$work"
 verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module slice_probe_tb \

@@ -21,26 +21,58 @@ UTILIZATION_TOLERANCE = 2.0
 PIN_EDGE_ROOM = 5.0
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
-FAULTS = ["utilization", "keepout", "pin_side", "orientation", "chain", "layer"]
+FAULTS = ["utilization", "keepout", "pin_side", "orientation", "chain", "layer", "turned_room"]
 
-# DEF orientations: whether x and y are mirrored
-MIRROR = {"N": (False, False), "FN": (True, False), "FS": (False, True), "S": (True, True)}
+# DEF orientations as the matrix ((a, b), (c, d)) that takes a direction
+# (x, y) of the master in R0 to (a x + b y, c x + d y) in the placed layout:
+# N = R0, FN = MY, FS = MX, S = R180, W = R90 (counter-clockwise),
+# E = R270, FW = MX then R90, FE = MY then R90
+ORIENTATIONS = {
+    "N": ((1, 0), (0, 1)), "FN": ((-1, 0), (0, 1)), "FS": ((1, 0), (0, -1)), "S": ((-1, 0), (0, -1)),
+    "W": ((0, -1), (1, 0)), "E": ((0, 1), (-1, 0)), "FW": ((0, 1), (1, 0)), "FE": ((0, -1), (-1, 0)),
+}
+# Quarter-turned orientations place a master's width along y
+TURNED = ("W", "E", "FW", "FE")
+
+# Edges of a box as outward directions
+EDGES = {"west": (-1, 0), "east": (1, 0), "south": (0, -1), "north": (0, 1)}
 
 
 def read_config(path, values=None):
-    """The exported variables of a flow config and the files it includes."""
+    """The exported variables of a flow config and the files it includes.
+    ifeq ($(NAME),VALUE) ... else ... endif blocks take the branch that the
+    values read so far (or given with --set) select; ?= keeps a value given."""
     values = {} if values is None else values
     folder = os.path.dirname(path)
+    taking = [True]
     with open(path) as config:
         for line in config:
             line = line.split("#", 1)[0].strip()
+            condition = re.match(r"ifeq\s*\(\$\(([A-Z_0-9]+)\),\s*(\S*)\)$", line)
+            if condition:
+                taking.append(taking[-1] and values.get(condition.group(1), "") == condition.group(2))
+                continue
+            if line.startswith("ifeq") or line.startswith("ifneq") or line.startswith("ifdef"):
+                raise SystemExit(f"{path}: condition not understood: {line}")
+            if line == "else":
+                taking[-1] = not taking[-1] and all(taking[:-1])
+                continue
+            if line == "endif":
+                taking.pop()
+                continue
+            if not taking[-1]:
+                continue
             include = re.match(r"include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)", line)
             if include:
                 read_config(os.path.normpath(os.path.join(folder, include.group(1))), values)
                 continue
-            setting = re.match(r"(?:override\s+)?(?:export\s+)?([A-Z_0-9]+)\s*[:+?]?=\s*(.*)", line)
+            setting = re.match(r"(?:override\s+)?(?:export\s+)?([A-Z_0-9]+)\s*([:+?]?)=\s*(.*)", line)
             if setting:
-                values[setting.group(1)] = setting.group(2).strip()
+                if setting.group(2) == "?" and setting.group(1) in values:
+                    continue
+                values[setting.group(1)] = setting.group(3).strip()
+    if len(taking) != 1:
+        raise SystemExit(f"{path}: ifeq without endif")
     return values
 
 
@@ -144,7 +176,35 @@ def layer_rank(layer):
     return LAYER_ORDER.index(layer) if layer in LAYER_ORDER else len(LAYER_ORDER)
 
 
-def inject(fault, design, config):
+def footprint(size, orient):
+    """Placed width and height of a master: swapped when turned a quarter."""
+    return (size[1], size[0]) if orient in TURNED else size
+
+
+def pin_edge(size, rects):
+    """The edge of a master in R0 nearest the mean position of its signal pins."""
+    count = max(1, len(rects))
+    pin_x = sum((rect[0] + rect[2]) / 2 for rect in rects) / count
+    pin_y = sum((rect[1] + rect[3]) / 2 for rect in rects) / count
+    distances = {"west": pin_x, "east": size[0] - pin_x, "south": pin_y, "north": size[1] - pin_y}
+    return min(distances, key=distances.get)
+
+
+def facing(edge, orient):
+    """The side a master's R0 edge faces once placed in a DEF orientation."""
+    (a, b), (c, d) = ORIENTATIONS[orient]
+    x, y = EDGES[edge]
+    turned = (a * x + b * y, c * x + d * y)
+    return next(side for side, direction in EDGES.items() if direction == turned)
+
+
+def edge_room(side, box, core):
+    """Distance from the given side of a placed box to the core edge it faces (um)."""
+    return {"west": box[0] - core[0], "east": core[2] - box[2],
+            "south": box[1] - core[1], "north": core[3] - box[3]}[side]
+
+
+def inject(fault, design, config, sizes, macro_pins):
     """Spoil one aspect of a good layout, to show that the check catches it."""
     components = design["components"]
     macros = sorted(name for name, part in components.items() if part["master"].startswith("fake"))
@@ -166,6 +226,33 @@ def inject(fault, design, config):
         design["nets"][net] = [entry for entry in design["nets"][net] if entry[1] != "SI"]
     elif fault == "layer":
         design["special_layers"].add("M6")
+    elif fault == "turned_room":
+        turn_to_edge(design, config, sizes, macro_pins, macros)
+
+
+def turn_to_edge(design, config, sizes, macro_pins, macros):
+    """Turn the first quarter-turned macro (else the first macro) within its
+    footprint so that its pin edge faces the nearest core edge; if that edge
+    still has PIN_EDGE_ROOM or more, slide the macro flush against it."""
+    components = design["components"]
+    dbu = design["dbu"]
+    core = [float(value) for value in config["CORE_AREA"].split()]
+    name = next((name for name in macros if components[name]["orient"] in TURNED), macros[0])
+    part = components[name]
+    edge = pin_edge(sizes[part["master"]], macro_pins[part["master"]])
+    # Orientations that keep the footprint, quarter-turned ones stay turned
+    choices = [orient for orient in ORIENTATIONS
+               if (orient in TURNED) == (part["orient"] in TURNED) and orient != part["orient"]]
+    width, height = footprint(sizes[part["master"]], part["orient"])
+    x, y = part["x"] / dbu, part["y"] / dbu
+    box = (x, y, x + width, y + height)
+    orient = min(choices, key=lambda orient: edge_room(facing(edge, orient), box, core))
+    side = facing(edge, orient)
+    room = edge_room(side, box, core)
+    if room >= PIN_EDGE_ROOM:
+        dx, dy = EDGES[side]
+        x, y = x + dx * room, y + dy * room
+    part.update(orient=orient, x=x * dbu, y=y * dbu)
 
 
 def check(level, design, config, sizes, macro_pins):
@@ -195,8 +282,10 @@ def check(level, design, config, sizes, macro_pins):
     missing = sorted({part["master"] for part in components.values() if part["master"] not in sizes})
     if missing:
         faults.append(f"no size for {', '.join(missing[:5])}")
-    area = sum(sizes[part["master"]][0] * sizes[part["master"]][1]
-               for part in components.values() if part["master"] in sizes)
+    # Summed over placed footprints (a quarter turn swaps width and height, the area stays)
+    area = sum(width * height for width, height in
+               (footprint(sizes[part["master"]], part["orient"]) for part in components.values()
+                if part["master"] in sizes))
     utilization = 100.0 * area / core_area
     if abs(utilization - target["utilization"]) > UTILIZATION_TOLERANCE:
         faults.append(f"utilization {utilization:.1f}% is off the target {target['utilization']}% "
@@ -209,26 +298,28 @@ def check(level, design, config, sizes, macro_pins):
     for name, part in components.items():
         if part["master"] not in macro_pins:
             continue
-        width, height = sizes[part["master"]]
+        if part["orient"] not in ORIENTATIONS:
+            faults.append(f"macro {name} has no DEF orientation ({part['orient']})")
+            continue
+        # The DEF location is the lower-left corner of the placed footprint
+        width, height = footprint(sizes[part["master"]], part["orient"])
         x, y = part["x"] / dbu, part["y"] / dbu
         boxes[name] = (x, y, x + width, y + height)
         if x < core[0] - 1e-6 or y < core[1] - 1e-6 or x + width > core[2] + 1e-6 or y + height > core[3] + 1e-6:
             faults.append(f"macro {name} leaves the core")
-        if part["orient"] not in MIRROR:
-            faults.append(f"macro {name} is turned ({part['orient']})")
-            continue
-        pin_x = sum((rect[0] + rect[2]) / 2 for rect in macro_pins[part["master"]]) / max(1, len(macro_pins[part["master"]]))
-        pins_left = (pin_x < width / 2) != MIRROR[part["orient"]][0]
-        room = x - core[0] if pins_left else core[2] - (x + width)
+        side = facing(pin_edge(sizes[part["master"]], macro_pins[part["master"]]), part["orient"])
+        room = edge_room(side, boxes[name], core)
         if room < PIN_EDGE_ROOM:
             faults.append(f"macro {name} faces its pins to the core edge ({room:.1f} um)")
-        part["pins_left"] = pins_left
+        # Pins on a west or east edge only: the bank pairing rule reads this
+        if side in ("west", "east"):
+            part["pins_left"] = side == "west"
 
     # Banks: a row along the north edge, in pairs whose pin edges face each other
     banks = sorted((name for name, part in components.items() if part["master"] == "fakeregfile_128x64"),
                    key=lambda name: components[name]["x"])
     for index, name in enumerate(banks):
-        if abs(boxes[name][3] - core[3]) > 0.1:
+        if name in boxes and abs(boxes[name][3] - core[3]) > 0.1:
             faults.append(f"bank {name} is not on the north edge")
         if components[name].get("pins_left") != (index % 2 == 1):
             faults.append(f"bank {name} does not face its pair's channel")
@@ -236,7 +327,7 @@ def check(level, design, config, sizes, macro_pins):
     for name, part in components.items():
         if name in boxes or part["master"] not in sizes:
             continue
-        width, height = sizes[part["master"]]
+        width, height = footprint(sizes[part["master"]], part["orient"])
         x, y = part["x"] / dbu, part["y"] / dbu
         for macro, box in boxes.items():
             if x < box[2] + halo_x and x + width > box[0] - halo_x and y < box[3] + halo_y and y + height > box[1] - halo_y:
@@ -244,7 +335,9 @@ def check(level, design, config, sizes, macro_pins):
                 break
 
     # Pins on their sides and layers
-    sides = {side: config.get(variable, "").split() for side, variable in
+    # A side's patterns, with those of its second range (PIN_SIDE_EXTRA)
+    sides = {side: (config.get(variable, "") + " " + config.get(variable + "_EXTRA", "")).split()
+             for side, variable in
              (("west", "PIN_WEST"), ("east", "PIN_EAST"), ("north", "PIN_NORTH"), ("south", "PIN_SOUTH"))}
     sides[config.get("PIN_CLOCK_SIDE")] = sides.get(config.get("PIN_CLOCK_SIDE"), []) + [config.get("PIN_CLOCK")]
     for name, pin in design["pins"].items():
@@ -342,16 +435,19 @@ def main():
     parser.add_argument("--config", help="the level's flow config (default flow/LEVEL/config.mk)")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     parser.add_argument("--fault", choices=FAULTS, help="spoil one aspect first; the check must then fail")
+    parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
+                        help="a make variable given on the command line, such as FADING_OUTLINE=strip")
     arguments = parser.parse_args()
 
-    config = read_config(arguments.config or os.path.join("flow", arguments.level, "config.mk"))
+    given = dict(setting.split("=", 1) for setting in arguments.set)
+    config = read_config(arguments.config or os.path.join("flow", arguments.level, "config.mk"), given)
     lef_folder = os.path.join(arguments.platform, "lef")
     lefs = [os.path.join(lef_folder, name) for name in sorted(os.listdir(lef_folder))
             if name.startswith("asap7sc7p5t_28_") or name.startswith("fake")]
     sizes, macro_pins = read_lef(lefs)
     design = read_def(arguments.def_file)
     if arguments.fault:
-        inject(arguments.fault, design, config)
+        inject(arguments.fault, design, config, sizes, macro_pins)
 
     faults, utilization = check(arguments.level, design, config, sizes, macro_pins)
     print(f"{arguments.level}: utilization {utilization:.1f}% (target {TARGETS[arguments.level]['utilization']}% "

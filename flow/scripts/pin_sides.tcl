@@ -1,9 +1,10 @@
-# Pin sides, from the patterns in PIN_WEST, PIN_EAST, PIN_NORTH and PIN_SOUTH
+# Pin sides, from the patterns in PIN_WEST, PIN_EAST, PIN_NORTH and PIN_SOUTH,
+# and PIN_NORTH_EXTRA for a second range of the north edge
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
 
-set sides {west left PIN_WEST east right PIN_EAST north top PIN_NORTH south bottom PIN_SOUTH}
+set sides {west left PIN_WEST east right PIN_EAST north top PIN_NORTH north top PIN_NORTH_EXTRA south bottom PIN_SOUTH}
 set placed {}
 foreach {side region variable} $sides {
     set names {}

@@ -17,5 +17,8 @@ foreach row [$block getRows] {
 }
 puts "Rows under $::env(TAP_ROW_MIN) um removed: $removed"
 
-# Taps every 25 um keep every cell, row ends too, inside the kit's 30 um tap rule
-tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME)
+# Taps every 25 um keep every cell, row ends too, inside the kit's 30 um tap
+# rule. The rows are cut already; the tap command's own cut, with a keep-out
+# of its own, would take rows that pass close over a macro.
+tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
+    -halo_width_x 0 -halo_width_y 0

@@ -97,10 +97,11 @@ foreach partition [concat $engines [list $fading]] {
 
 # Logic regions
 #
-# The ingress registers go to the west strip and the pocket left of the
-# fading partition, the crossbar and output registers to the east strip and
-# the pocket right of it. Synthesis flattens the top but keeps each
-# register's module path in its name, which finds them.
+# The ingress registers go to the pocket left of the fading partition, the
+# crossbar and output registers to the pocket right of it, and each also
+# to its strip beside the engines where the strip is wider than its lane.
+# Synthesis flattens the top but keeps each register's module path in its
+# name, which finds them.
 #
 # The placer keeps every cell outside a region's group out of the region.
 # The gates ahead of the registers therefore join them, back to the
@@ -108,13 +109,21 @@ foreach partition [concat $engines [list $fading]] {
 # STRIP_LANE um along its inner edge outside the region for the clock, port
 # and repair buffers.
 set lane [expr {round($::env(STRIP_LANE) * $dbu)}]
+set west_strip [list [$core xMin] [$core yMin] [expr {$west_x - $halo - $lane}] [$core yMax]]
+set west_pocket [list [$core xMin] [$core yMin] [expr {$fading_x - $halo}] [expr {$south_y - $halo}]]
+set east_strip [list [expr {$east_x + $engine_width + $halo + $lane}] [$core yMin] [$core xMax] [$core yMax]]
+set east_pocket [list [expr {$fading_x + $fading_width + $halo}] [$core yMin] [$core xMax] [expr {$south_y - $halo}]]
+set ingress_boxes [list $west_pocket]
+set crossbar_boxes [list $east_pocket]
+if {[lindex $west_strip 2] - [lindex $west_strip 0] > $dbu} {
+    lappend ingress_boxes $west_strip
+}
+if {[lindex $east_strip 2] - [lindex $east_strip 0] > $dbu} {
+    lappend crossbar_boxes $east_strip
+}
 set regions [dict create \
-    ingress [list {u_ingress.* u_config.*} \
-        [list [$core xMin] [$core yMin] [expr {$west_x - $halo - $lane}] [$core yMax]] \
-        [list [$core xMin] [$core yMin] [expr {$fading_x - $halo}] [expr {$south_y - $halo}]]] \
-    crossbar [list {u_crossbar.* u_output_0.* u_output_1.*} \
-        [list [expr {$east_x + $engine_width + $halo + $lane}] [$core yMin] [$core xMax] [$core yMax]] \
-        [list [expr {$fading_x + $fading_width + $halo}] [$core yMin] [$core xMax] [expr {$south_y - $halo}]]]]
+    ingress [concat [list {u_ingress.* u_config.*}] $ingress_boxes] \
+    crossbar [concat [list {u_crossbar.* u_output_0.* u_output_1.*}] $crossbar_boxes]]
 
 dict for {name entry} $regions {
     set region [odb::dbRegion_create $block $name]
@@ -162,5 +171,5 @@ dict for {name entry} $regions {
         }
         set front $next
     }
-    puts "Region $name: $count registers, $gates gates"
+    puts "Region $name: $count registers, $gates gates, in [llength [lrange $entry 1 end]] boxes"
 }

@@ -49,7 +49,8 @@ foreach middle $middles {
 # closer than about 1.5 um to a narrow one.
 set reach [expr {($count - 1) * $pitch / 2 + $::env(MESH_MIDDLE_WIDTH) / 2 + 1.5 + $::env(MESH_WIDTH) / 2}]
 set step [expr {$::env(MESH_M8_PITCH) / 2}]
-for {set index 0} {$core_bottom + $::env(MESH_M8_OFFSET) + $index * $step + $::env(MESH_WIDTH) / 2 <= $core_top} {incr index} {
+# A strap's offset is its lower edge: the whole strap stays in the core
+for {set index 0} {$::env(MESH_M8_OFFSET) + $index * $step + $::env(MESH_WIDTH) <= $core_top - $core_bottom} {incr index} {
     set offset [expr {$::env(MESH_M8_OFFSET) + $index * $step}]
     set near 0
     foreach middle $middles {

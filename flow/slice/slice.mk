@@ -87,6 +87,16 @@ picture-slice: build/slice/final.def
 		openroad -no_init -no_splash -exit flow/scripts/slice_picture.tcl > build/slice/picture.log 2>&1 \
 		|| { tail -5 build/slice/picture.log; exit 1; }
 
+# Supply bumps as sign-off's power sources (signoff/slice_bumps.toml), from
+# the final layout's M9 straps, and the check that the committed table is
+# the one that the layout gives
+.PHONY: bump-sources check-bumps
+bump-sources: build/slice/final.def
+	python3 scripts/bump_sources.py $< > signoff/slice_bumps.toml
+
+check-bumps: build/slice/final.def
+	python3 scripts/bump_sources.py $< --check signoff/slice_bumps.toml
+
 # Clock arrival at the taps of a stage (TAP_STAGE). TAP_FAULT names a tree
 # cell to slow down, and the report must then fail.
 TAP_STAGE ?= 4_cts

@@ -116,18 +116,19 @@ $(addprefix check-faults-,$(LEVELS)): check-faults-%:
 		echo "fault $$fault caught"; \
 	done
 
-# Trial route of the compact outline's fading strip, with the sine table
-# turned a quarter (run record Compact outline): the fading netlist through
-# placement, the floorplan check on the placed strip (with its pin-room
-# fault), then the router's pin access and global route, in a work folder
-# of its own. It fails while any pin has no access point.
+# Trial of the compact outline's fading strip, with the sine table turned a
+# quarter (run record Compact outline), in a work folder of its own:
+# check-fading-strip places it and holds it to the floorplan check, whose
+# pin-room rule must catch the turned table's pins put facing the core
+# edge; trial-fading-strip then runs the router's pin access and global
+# route, and fails while any pin has no access point.
 STRIP_WORK := build/fading_strip
 STRIP_RESULTS := $(STRIP_WORK)/results/asap7/fading/base
 strip_flow = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/fading/config.mk \
 	WORK_HOME=$(CURDIR)/$(STRIP_WORK) $(ORFS_TOOLS) FADING_OUTLINE=strip \
 	-o $(CURDIR)/$(STRIP_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(STRIP_RESULTS)/1_2_yosys.sdc
-.PHONY: trial-fading-strip
-trial-fading-strip: build/fading/flow.stamp
+.PHONY: check-fading-strip trial-fading-strip
+check-fading-strip: build/fading/flow.stamp
 	rm -rf $(STRIP_WORK) && mkdir -p $(STRIP_RESULTS)
 	cp $(call results,fading)/1_2_yosys.v $(call results,fading)/1_2_yosys.sdc $(STRIP_RESULTS)/
 	$(strip_flow) $(CURDIR)/$(STRIP_RESULTS)/3_place.odb > $(STRIP_WORK)/place.log 2>&1 || { tail -5 $(STRIP_WORK)/place.log; exit 1; }
@@ -137,6 +138,8 @@ trial-fading-strip: build/fading/flow.stamp
 	if python3 scripts/check_floorplan.py fading $(STRIP_RESULTS)/3_place.def --set FADING_OUTLINE=strip --fault turned_room > $(STRIP_WORK)/fault.log; then \
 		echo "the turned table's pins facing the core edge passed the check"; exit 1; fi
 	grep "faces its pins" $(STRIP_WORK)/fault.log
+
+trial-fading-strip: check-fading-strip
 	$(strip_flow) $(CURDIR)/$(STRIP_RESULTS)/5_1_grt.odb > $(STRIP_WORK)/trial.log 2>&1; \
 		status=$$?; grep -E "#access points|PinNoAp|DRT-0073|overflow" $(STRIP_WORK)/trial.log | cut -c1-160; exit $$status
 

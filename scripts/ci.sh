@@ -53,6 +53,8 @@ step engine_floorplan make check-engine CHECK_STAGE=3_place
 step engine_floorplan_faults make check-faults-engine CHECK_STAGE=3_place
 step place_fading make place-fading
 step fading_floorplan make check-fading CHECK_STAGE=3_place
+step fading_floorplan_faults make check-faults-fading CHECK_STAGE=3_place
+step fading_strip_floorplan make check-fading-strip
 
 early() {
     local level=$1

@@ -27,19 +27,19 @@ command                  what it does
                          ``build/checks/logs``, and a summary in
                          ``build/checks/summary.txt``
 ``make checks-faults``   each check on a spoiled input, which must fail
-``make signoff``         every level to GDS, the slice's functional ECO,
-                         the sign-off command on the engine, the fading
-                         partition and the ECO'd slice (one at a time,
+``make signoff``         every level to GDS, the sign-off command on the
+                         engine, the fading partition and the slice
+                         (one at a time,
                          reports in ``build/signoff``), then ``make
                          checks``, and a summary
 ``make check-NAME``      one check, such as ``check-scan-slice``
 =======================  ==================================================
 
 ``make signoff`` builds the levels with ``SIGNOFF_LAYOUT_TARGETS``, by
-default ``finish-engine finish-fading views-slice final-slice eco-slice``.
-The slice's configuration is ``signoff/slice_eco.toml``, which judges the
-ECO'd layout against the patched RTL, with the released layout as its
-frozen start. The checks below read the ECO'd slice too. ``make signoff``
+default ``finish-engine finish-fading views-slice final-slice``. The
+slice's configuration is ``signoff/slice.toml``, with the supply bumps
+that ``make bump-sources`` derives from the layout
+(``signoff/slice_bumps.toml``) and the release's die-area goal. ``make signoff``
 goes on after a failed step, so that the summary shows every step, and
 fails if any step failed. Only SIGNOFF PASS passes a sign-off step; a
 verdict of OPEN fails it, and the last line of each sign-off run is

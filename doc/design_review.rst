@@ -7,8 +7,10 @@ the plan, its severity, the fix now in the specification, and the test or run
 that shows the fix. Bench runs are named as in the test plan (Verification,
 Runs). Rows R1 to R8 come from the first review, rows S1 to S6 from a
 second review of the plan, rows D1 to D4 from our own reading while
-writing the specification, and rows P1 to P3 from a read of release 1.1
-(commit 74a32cc) at limits, errors and mode changes, with short bench runs.
+writing the specification, rows P1 to P3 from a read of release 1.1
+(commit 74a32cc) at limits, errors and mode changes, with short bench runs,
+and rows C1 to C5 from the review of release 1.3's compact outline, before
+its layout work started.
 
 .. list-table::
    :header-rows: 1
@@ -237,3 +239,75 @@ writing the specification, and rows P1 to P3 from a read of release 1.1
      - Bench run ``reset`` (resets 100, 165 and 166 edges after a
        boundary's beat, either side of tap 11's write); the model's
        self-tests.
+   * - C1
+     - The fading strip as first planned (216 x 26 um with a 1.08 um core
+       margin) misses 54%: 26 um is not whole rows, and 216 x 25.92 um
+       gives a 213.84 x 23.76 um core, 56.3% with the released 2,858 um2
+       of cells and macros, outside the floorplan check's 2 points. A 54%
+       core with that margin needs a 216 x 27.0 um die, 5,832 um2, over
+       the fading partition's outline goal of 5,665 um2.
+     - high
+     - A two-row core margin (0.54 um): 216 x 25.92 um, core 214.92 x
+       24.84 um (92 rows). The outline of record, with the sine table
+       upright after the strip's trial route (row C3), keeps the two-row
+       margin: 123.336 x 44.55 um, core 122.256 x 43.47 um (161 rows).
+     - The strip placed at 53.6% in its trial (``make
+       check-fading-strip``); the outline of record placed at 53.8% and
+       measured 5,494.6 um2 (floorplan check; sign-off ``goals``; runs
+       record Compact outline).
+   * - C2
+     - Turned a quarter, the sine table's M4 supply stripes (0.096 um wide,
+       0.768 um a rail) run parallel to the partition's M5 straps (5.4 um
+       pitch); 5.4 = 7 x 0.768 + 0.024, so every strap over it keeps about
+       the same offset, and in 76% of x positions at least one rail gets
+       no via.
+     - high
+     - Its own macro grid: M5 straps laid on every fourth stripe of each
+       rail, set from the stripes as placed, stopped 1 um short of the pin
+       edge, with a column of vias down each; the core's straps are cut
+       back out of the table and its 1 um halo
+       (``flow/scripts/turned_macro_grid.tcl``).
+     - The strip's trial: 14 straps and 266 vias on each rail, 16 core
+       straps cut back (runs record Compact outline). Not carried to a
+       drop analysis, since the trial route stopped at pin access (row
+       C3).
+   * - C3
+     - Turned, the table's 75 signal pins lie in one row at 0.528 um pitch
+       on its north edge, inside its M4 obstruction, reached only by vias
+       from M5. A strap over the pin edge takes 4 to 8 of them.
+     - high
+     - No core strap crosses the pin edge or its halo, about 16 um of rows
+       face the pins, and the pins stand on M4 and M5 tracks. The trial
+       route found no access point for any of the 75 pins, with these
+       fixes and with a scratch copy of the table's abstract without its
+       M4 obstruction; the only via from M5 has a 46 nm M4 enclosure on a
+       24 nm pin, and the router offers no other way in. The strip falls
+       back to the upright table's height, as the plan provides.
+     - ``make trial-fading-strip`` (fails: 75 pins without access point);
+       the outline of record routes with no marker (runs record Compact
+       outline).
+   * - C4
+     - Logic regions in the ends of the channel above the fading partition
+       repeat the cause of the released top's channel-mouth overflow. That
+       channel already holds the gain-link registers, the fading tap gate
+       and the clock tree's fading branch.
+     - medium
+     - With the upright table the pockets beside the fading partition come
+       back; the ingress and crossbar regions stand in the pockets, clear
+       of the channel above the partition, and the side strips narrow to
+       4 um, which holds only the port buffers, repeaters and clock
+       buffers.
+     - The top's global route with the congestion map and the mouths'
+       gcells, before detailed routing (runs record Compact outline).
+   * - C5
+     - The floorplan check accepted only N, FN, FS and S macros and reported
+       a turned macro as a fault; its pin-room rule knew only west- or
+       east-facing pin edges.
+     - medium
+     - The check takes all eight orientations, measures the room at a
+       pin edge facing any side, and has a planted fault that turns a
+       macro's pin edge onto the core edge.
+     - CI's floorplan checks: ``check-faults-fading`` and
+       ``check-fading-strip``, where the turned table passes with 16.5 um
+       of room and fails at 0.0 um once turned to face the core's south
+       edge.

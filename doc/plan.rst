@@ -467,9 +467,10 @@ south row is mirrored about the x axis (MX), so all four clock pins and
 gain pins face the horizontal channel between the rows. Each engine has its
 feed and configuration pins on its west edge and its result pins on its east
 edge. The fading partition sits below the array, centred on the clock entry.
-The ingress takes the west strip and the pocket left of the fading
-partition, near the input pins. The crossbar takes the east strip and the
-pocket right of it, near the output pins. Channels between partitions are
+The ingress takes the pocket left of the fading partition, and the
+crossbar the pocket right of it; the west and east strips beside the
+engines hold the port buffers, repeaters and clock buffers (release 1.3's
+compact outline, top-level floorplan). Channels between partitions are
 at most 12 um wide and hold repeaters, the H-tree buffers and the tap gates.
 Buses that cross a partition run on M6 and M7 over it, unbuffered, and are
 pipelined only in channels and strips.
@@ -478,7 +479,9 @@ An engine is about 105 x 105 um at 52% utilization (standard cells and
 macros over the core area). Its eight banks form a row along its outer
 edge, paired so that each pair's pin edges face a shared access channel,
 with the window logic between the banks and the datapath. The fading
-partition is about 100 x 52 um at 54%. The die is about 240 x 300 um.
+partition is about 100 x 52 um at 54% (release 1.3: 123.3 x 44.6 um, set
+by the upright sine table's height). The die is about 240 x 300 um
+(release 1.3: 229.2 x 288.9 um, at most 66,500 um2).
 
 Partitions route on M1 to M5, the top on M1 to M7. M8 and M9 carry power.
 
@@ -537,9 +540,9 @@ cycles after power-up"). Its last functional change before that came from
 the first synthesis and placement runs. Any later change to ``rtl/`` or
 ``macros/`` needs a reason from a report, a review finding or a failing
 test, named in its commit. Once the layout is released, a change is made
-as an ECO: a patch in ``eco/`` applied to a copy, and a script on the
-routed database. Release 1.2 is release 1.1's layout (commit ``74a32cc``)
-with one such ECO, which keeps every engine's gate open while the fading
-gate is (review row P1); ``rtl/`` holds release 1.1's RTL, and
-``build/eco/source`` the patched copy that the ECO'd slice is judged
-against.
+as an ECO: a patch applied to a copy, and a script on the routed database.
+Release 1.2 is release 1.1's layout (commit ``74a32cc``) with one such ECO,
+which keeps every engine's gate open while the fading gate is (review row
+P1); its patch, scripts and sign-off configuration stand at tag ``v1.2``.
+Release 1.3 folds that patch into ``rtl/`` and changes nothing else in the
+RTL; its layout is built anew from it (compact outline).

@@ -9,6 +9,12 @@ engine's gate open while the fading gate is open. It is one term in
 on the released routed slice (``eco/``, ``make eco-slice``). The
 partitions, the H-tree, the clock gates and the scan chains did not change.
 
+Release 1.3 folds the patch into ``rtl/`` and builds its layout anew, so
+the ECO's patch, scripts (``flow/slice/eco.mk``,
+``flow/scripts/slice_eco.tcl``) and sign-off configuration
+(``signoff/slice_eco.toml``) have left the head; they stand at tag
+``v1.2``, where ``make eco-slice`` and ``make signoff`` still run them.
+
 The change
 ----------
 

@@ -160,6 +160,14 @@ report-slice:
 	done
 	head -3 build/slice/reports/asap7/slice/base/$(SLICE_STAGE)_func_timing.rpt
 
+# Congestion map of the first global routes after the tree, by area of the
+# floorplan (build/slice/reports/asap7/slice/base/congestion_first_routes.rpt)
+.PHONY: congestion-slice
+congestion-slice:
+	$(call flow,slice) NUM_CORES=$(SLICE_THREADS) RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_congestion.tcl \
+		RUN_LOG_NAME_STEM=slice_congestion run > build/slice/congestion.log 2>&1 || { tail -5 build/slice/congestion.log; exit 1; }
+	sed -n '/^First global routes/,$$p' build/slice/congestion.log
+
 # Floorplan and scan targets on the placed top
 check-slice:
 	$(call flow,slice) NUM_CORES=$(SLICE_THREADS) CHECK_STAGE=$(SLICE_STAGE) \

@@ -108,25 +108,29 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks on the RTL as the ECO patches it, the model's self-test and flatness check, the engine through
+checks on the RTL, the model's self-test and flatness check, the engine through
 global and detailed placement with its layout, floorplan and equivalence
-checks, the fading partition's placement, and sign-off's early check on all
-three levels, and closes with a count of passed and failed steps. It takes
+checks, the fading partition's placement with its floorplan check and
+planted faults, the compact outline's fading strip placed and held to the
+floorplan check, and sign-off's early check on all three levels, and closes with a count of passed and failed steps. It takes
 about 12 minutes on a clean clone.
 
-`make signoff` rebuilds every level from a clean checkout to GDS (about 8
-minutes at eight threads), applies the functional ECO to the slice, then
-runs the sign-off command on the engine, the fading partition and the
-ECO'd slice (`signoff/slice_eco.toml`), one at a time, each into
+`make signoff` rebuilds every level from a clean checkout to GDS (a few
+minutes at eight threads), then runs the sign-off command on the engine,
+the fading partition and the slice, one at a time, each into
 `build/signoff/NAME`, and our own checks; a level's step passes only on
-SIGNOFF PASS. It took 104 minutes on a clean clone.
+SIGNOFF PASS. `make handoff` writes the views for chip integration
+(Integration document). `make checks` runs our own checks alone
+(Implementation checks document). `make trial-fading-strip` repeats the
+trial route of the compact outline's fading strip, which fails at the
+router's pin access (runs: Compact outline).
 
-`make eco-slice` runs the functional ECO alone: it applies the patches in
-`eco/` to a copy of the RTL, synthesizes the patched top and the changed
-logic, and runs the ECO stage on the released routed slice, then the
-flow's final report and GDS merge (`eco/README.rst`). `make handoff` writes the views for chip integration
-(Integration document).
-`make checks` runs our own checks alone (Implementation checks document).
+Release 1.2 is built from its tag: `git checkout v1.2`, then `make signoff`
+(or `make eco-slice` for its functional ECO alone). Its ECO patch and
+notes stand in `eco/` at that tag, its ECO scripts in `flow/slice/eco.mk`
+and `flow/scripts/slice_eco.tcl`, its configuration in
+`signoff/slice_eco.toml`; its record stays with the runs (runs:
+Functional ECO). Release 1.3 folds the patch into `rtl/`.
 
 The project needs the installed sign-off command `signoff`, which is its
 sign-off; OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform;
@@ -139,8 +143,7 @@ names, with their versions and the step each one runs.
 | folder | contents |
 |---|---|
 | `doc/` | specification (`plan.rst`), interface specification, design review, port budgets, floorplan, clock tree, verification plan, implementation checks, coefficient flatness (generated) |
-| `rtl/`, `macros/` | the RTL of release 1.1, one module per file; behavioural models of the three SRAM macros |
-| `eco/` | the functional ECO of release 1.2: the RTL patch with its reason and the changed logic |
+| `rtl/`, `macros/` | the RTL, one module per file (release 1.1's with release 1.2's ECO patch folded in); behavioural models of the three SRAM macros |
 | `model/` | the bit-exact reference model, the coefficient design and the model's self-test |
 | `tb/`, `tests/` | the self-checking bench, its generated cases and the scripts that write them; own check benches |
 | `constraints/` | SDC by level and mode |

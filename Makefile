@@ -139,6 +139,14 @@ check-fading-strip: build/fading/flow.stamp
 		echo "the turned table's pins facing the core edge passed the check"; exit 1; fi
 	grep "faces its pins" $(STRIP_WORK)/fault.log
 
+# Picture of the placed strip (doc/images/fading_strip.png)
+.PHONY: image-fading-strip
+image-fading-strip: check-fading-strip
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(STRIP_RESULTS)/3_place.def LAYOUT_IMAGE=doc/images/fading_strip.png \
+		LAYOUT_RESOLUTION=$(LAYOUT_RESOLUTION) MACROS="$(macros.fading)" \
+		openroad -exit -no_init -threads 1 flow/scripts/layout_image.tcl > $(STRIP_WORK)/layout_image.log 2>&1 \
+		|| { tail -5 $(STRIP_WORK)/layout_image.log; exit 1; }
+
 trial-fading-strip: check-fading-strip
 	$(strip_flow) $(CURDIR)/$(STRIP_RESULTS)/5_1_grt.odb > $(STRIP_WORK)/trial.log 2>&1; \
 		status=$$?; grep -E "#access points|PinNoAp|DRT-0073|overflow" $(STRIP_WORK)/trial.log | cut -c1-160; exit $$status

@@ -16,8 +16,8 @@ export SLOW_LIB_FILES += $(foreach design,$(PARTITION_DESIGNS),$(PARTITION_VIEWS
 export FAST_LIB_FILES += $(foreach design,$(PARTITION_DESIGNS),$(PARTITION_VIEWS)/$(design)_fast.lib)
 
 # Floorplan: outline derived from the partitions' outlines in the top-level floorplan (Outline)
-export DIE_AREA = 0 0 229.196 288.9
-export CORE_AREA = 1.08 1.08 228.116 287.82
+export DIE_AREA = 0 0 229.23 288.9
+export CORE_AREA = 1.08 1.08 228.15 287.82
 export MAX_ROUTING_LAYER = M7
 # The H-tree and the upper levels of the top's own tree route on M6 and M7
 export MIN_CLK_ROUTING_LAYER = M6

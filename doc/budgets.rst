@@ -72,32 +72,37 @@ Every link has the same split, so what tells one link from another is how
 much of its cycle is left once both sides are built. ``make link-slack``
 times the whole slice flat, as ``make flat-slice`` does, in functional
 mode, and reports the worst setup and hold slack of the paths through each
-link's partition pins. These figures come from the final layouts of commit 52081c5's scripts and
-the run of ``make link-slack`` on 2026-12-21 (04:55 UTC).
+link's partition pins. These figures come from release 1.3's final
+layouts (``make link-slack``).
 
 =============  =================  ====  =============  =========  =========  ========  ========
 link           direction          pins  partition's    setup SS   setup FF   hold SS   hold FF
                                         share (ps)
 =============  =================  ====  =============  =========  =========  ========  ========
-feed           top to engines     140   300, min 10    +353.8     +671.7     +79.1     +22.1
-configuration  top to engines     172   300, min 10    +324.7     +650.6     +95.7     +33.5
-gain points    top to engines     148   300, min 10    +591.5     +795.5     +80.0     +19.0
-results        engines to top     176   300, min -20   +443.4     +719.1     +123.2    +50.1
-frame marks    top to fading      2     300, min 10    +485.6     +723.6     +130.4    +63.6
-configuration  top to fading      43    300, min 10    +449.9     +709.1     +73.1     +34.9
-gain points    fading to top      37    300, min -20   +176.9     +599.4     +212.0    +92.0
-reset          top to partitions  5     300, min 10    +376.0     +675.0     +81.7     +20.2
+feed           top to engines     140   300, min 10    +271.8     +641.9     +172.8    +71.4
+configuration  top to engines     172   300, min 10    +337.6     +674.4     +160.1    +63.7
+gain points    top to engines     148   300, min 10    +664.1     +824.4     +65.1     +11.6
+results        engines to top     176   300, min -20   +327.4     +669.1     +130.0    +61.8
+frame marks    top to fading      2     300, min 10    +595.3     +791.9     +149.2    +59.3
+configuration  top to fading      43    300, min 10    +635.7     +812.6     +65.6     +27.9
+gain points    fading to top      37    300, min -20   +151.9     +587.9     +240.2    +107.9
+reset          top to partitions  5     300, min 10    +402.1     +699.7     +60.4     +10.1
 =============  =================  ====  =============  =========  =========  ========  ========
 
 The partition's share is its 30% of the period for setup and its hold
 budget (the ``-min`` of the port's delay), and the outside takes the other
 670 ps. Every link closes with room on both sides. The tightest in setup
-are the gain points leaving the fading partition, with about 177 ps at SS
-(273 ps on the layouts before the engine's routing fix, when the fading
-partition's tap came 2.5 ps before the engines' and not 44 ps after:
-Clock tree). Hold is least on the gain points into the engines at FF
-(+19.0 ps), one of the links between partitions of different insertion
-that the specification (Clock tree) expects to fail hold first.
+are the gain points leaving the fading partition, with about 152 ps at SS
+(177 ps on release 1.2's layout), then the feeds into the engines, whose
+registers now stand in the west pocket, up to about 300 um from the
+engines' west pins (272 ps, against 354 ps from the strips of release
+1.2). The wire share of 400 ps covers those runs. Hold is least on the
+reset into the partitions (+10.1 ps at FF) and on the gain points into the
+engines (+11.6 ps), links between partitions of different insertion that
+the specification (Clock tree) expects to fail hold first; the top's own
+registers come out about 30 ps ahead of the partitions' mean on this
+layout (Clock tree document, Tap arrivals), more than the 20 ps that the
+hold budget assumes, and flat timing still closes hold on every link.
 
 Clock latency of each side
 --------------------------
@@ -118,13 +123,13 @@ to the registers, as sign-off measures them:
 partition      SS (ps)   FF (ps)   skew (ps)
 =============  ========  ========  =============
 tap engine     193.0     107.9     8.3
-fading         159.4     87.2      7.1
+fading         165.3     89.3      3.7
 =============  ========  ========  =============
 
 For the same arrival at their clock pins, the fading partition's registers
-are thus clocked 34 ps (SS) and 21 ps (FF) before an engine's. These are
-sign-off's figures for the engine of commit 52081c5's scripts and for the
-fading partition, whose layout did not change.
+are thus clocked 28 ps (SS) and 19 ps (FF) before an engine's. These are
+sign-off's figures for release 1.3's partitions (the engine's layout is
+release 1.2's; the fading partition's is new).
 
 Scan enable
 -----------

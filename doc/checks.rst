@@ -63,7 +63,7 @@ check              reads                                limit
 =================  ===================================  ========================================
 scan shift         each level's netlist and the         every chain passes the pattern through
                    flow's chain report                  exactly its reported flops, at most 500
-four-state reset   the slice RTL, as patched            no control signal unknown once reset
+four-state reset   the slice RTL                        no control signal unknown once reset
                                                         has acted
 idle power         the three netlists and parasitics,   idle and parked each at most 15% of the
                    the bench's idle, parking and        workload, for the standard cells
@@ -95,7 +95,7 @@ Scan shift (``check-scan-LEVEL``, ``scan_shift.py``)
    shifting is checked, not capture.
 
 Four-state reset (``check-reset-x``, ``tests/reset/slice_reset_x_tb.sv``)
-   The slice RTL, with the ECO's patch applied, starts with every flop unknown and ``rst_n`` low for
+   The slice RTL starts with every flop unknown and ``rst_n`` low for
    eight edges. It then takes 24 frames, a one-edge reset in mid-traffic
    and 24 more frames. After the eighth edge, none of these may be unknown
    a quarter period after any rising edge: both ``tready``, both output

@@ -5,11 +5,19 @@ The slice's die is set by its five hardened partitions. The four tap
 engines form a 2x2 array and the fading partition sits below it, centred
 on the clock entry at the middle of the south edge. The top's own logic
 (ingress, configuration decoder, clock control, gain link, crossbar and
-output stages) lives in the channels between the partitions, in a strip
-along the west and east edges and in the two pockets beside the fading
-partition. It takes about 1,440 um2 of cells and taps once routed, under
-a fifteenth of the room that the partitions leave, so the die is sized by
-the partitions, the channels and the strips, not by the top's logic.
+output stages) lives in the two pockets beside the fading partition and in
+the channels between the partitions; narrow strips along the west and east
+edges hold the port buffers, repeaters and clock buffers. It takes about
+1,440 um2 of cells and taps once routed, so the die is sized by the
+partitions, the channels and the strips, not by the top's logic.
+
+This is release 1.3's compact outline (runs record Compact outline): the
+side strips narrowed from 10.2 to 4.0 um, the ingress and crossbar regions
+moved wholly into the pockets, and the fading partition came to 123.336 x
+44.55 um. The plan's fading strip under the whole engine array, with its
+sine table turned a quarter, failed its trial route at the table's pins
+(design review, row C3), so the partition keeps the table upright, which
+sets its height.
 
 The figures below rest on abstracts of the partitions' final layouts and
 on the power estimate in the last section. The clock tree is described in
@@ -27,32 +35,41 @@ on every side (four rows).
 item                                     size (um)         reason
 =======================================  ================  ====================================
 tap engine (``tap_engine``)              103.518 x 103.41  partition outline, four copies
-fading partition (``fading_generator``)  107.568 x 52.38   partition outline
+fading partition (``fading_generator``)  123.336 x 44.55   partition outline
 channel between partitions               12.0 at most      the specification's limit
-west and east strips                     10.2              port and feed registers, repeaters
+west and east strips                     4.056             port buffers, repeaters, clock buffers
 north margin                             8.13              reset and scan pins, their repeaters
 south margin under the fading partition  3.24              the clock pin's root buffer
-die                                      241.596 x 296.73  derived below
+die                                      229.23 x 288.9    derived below; 66,224.5 um2
 =======================================  ================  ====================================
 
 Across the die there are two strips, two engines and one channel:
 
-    width  = 2 x 1.08 + 2 x 10.2 + 2 x 103.518 + 12 = 241.596 um
+    width  = 2 x 1.08 + 2 x 4.0 + 2 x 103.518 + 12 = 229.196 um, taken as 229.23 um
 
 Up the die there are the south margin, the fading partition, two channels,
 two engines and the north margin:
 
-    height = 2 x 1.08 + 3.24 + 52.38 + 12 + 103.41 + 12 + 103.41 + 8.13 = 296.73 um
+    height = 2 x 1.08 + 3.24 + 44.55 + 12 + 103.41 + 12 + 103.41 + 8.13 = 288.9 um
 
-The core is then 4,434 sites wide and 1,091 rows high. A partition's pins
+The core is then a whole number of sites (4,205), and the die 66,224.5
+um2, 7.6% under release 1.2's 71,688.8 um2 and within
+the release's goal of 66,500 um2 (the slice's sign-off configuration).
+The fading partition's height follows from its upright sine table (42.0
+um, with three rows above it), and its width from its placed cell area at
+54% (runs record Compact outline). The strips could narrow once the
+pockets took the regions: with the fading partition 123.336 um wide, each
+pocket is about 52 x 59 um.
+
+The core is 4,205 sites wide and 1,062 rows high. A partition's pins
 lie on its own M4 and M5 tracks, which start 12 nm from its origin as the
 top's start 12 nm from the die's. The floorplan script therefore snaps
 each unmirrored partition's origin to whole 48 nm pitches, and a mirrored
 row's origin to 24 nm less the engine's height plus whole pitches, so
 that every pin lies on a track of the top. Every snap moves a partition
 towards its neighbour, so the channels come out slightly under 12 um:
-11.970 um between the engine columns, 11.976 um between the engine rows
-and 11.994 um between the south row and the fading partition.
+11.922 um between the engine columns, 11.976 um between the engine rows
+and 12.000 um between the south row and the fading partition.
 
 Partitions
 ----------
@@ -60,11 +77,11 @@ Partitions
 ==========  ===========  ================  ===========================================================
 instance    orientation  origin (um)       pins facing
 ==========  ===========  ================  ===========================================================
-u_engine_0  R0           11.280, 184.080   feed and configuration west (strip), results east
-u_engine_1  R0           126.768, 184.080  feed and configuration west (channel), results east (strip)
-u_engine_2  MX           11.280, 68.694    clock and gain north, into the channel between the rows
-u_engine_3  MX           126.768, 68.694   clock and gain north, into the channel between the rows
-u_fading    R0           67.008, 4.320     clock and gain north, under the H-tree's trunk
+u_engine_0  R0           5.136, 176.256    feed and configuration west (strip), results east
+u_engine_1  R0           120.576, 176.256  feed and configuration west (channel), results east (strip)
+u_engine_2  MX           5.136, 60.870     clock and gain north, into the channel between the rows
+u_engine_3  MX           120.576, 60.870   clock and gain north, into the channel between the rows
+u_fading    R0           52.944, 4.320     clock, frame and gain north, under the H-tree's trunk
 ==========  ===========  ================  ===========================================================
 
 The south row is mirrored about the x axis, so the clock and gain pins of
@@ -79,8 +96,8 @@ beside the partition's clock pin, clear of the row halo: the engines' gates
 in the channel between the rows, the fading partition's in the channel
 above it, where the H-tree's trunk crosses its north edge.
 
-Rows are cut 1 um around every partition, so the rows of the strips and of
-the vertical channel are only 9 to 11 um long. The tap script checks that
+Rows are cut 1 um around every partition, so the rows of the strips are
+about 3 um long and those of the vertical channel about 10 um. The tap script checks that
 every row holds a tap and puts one at the west end of any row without,
 since the tap placer can skip rows under 14 um. In the current layout it
 had covered them all.
@@ -93,34 +110,37 @@ name. The floorplan script finds the registers by that name and puts them
 into two regions, together with the gates ahead of them, back to the
 previous register, port or partition pin:
 
-========  ====================================================  =====  =====  ==================================================
+========  ====================================================  =====  =====  ===========================
 region    registers                                             count  gates  area
-========  ====================================================  =====  =====  ==================================================
-ingress   ``u_ingress.*``, ``u_config.*``                       463    1,164  west strip less its lane, pocket left of u_fading
-crossbar  ``u_crossbar.*``, ``u_output_0.*``, ``u_output_1.*``  452    1,544  east strip less its lane, pocket right of u_fading
-========  ====================================================  =====  =====  ==================================================
+========  ====================================================  =====  =====  ===========================
+ingress   ``u_ingress.*``, ``u_config.*``                       467    1,163  pocket left of u_fading
+crossbar  ``u_crossbar.*``, ``u_output_0.*``, ``u_output_1.*``  452    1,582  pocket right of u_fading
+========  ====================================================  =====  =====  ===========================
 
 The placer keeps every cell outside a region's group out of the region.
-The gates therefore belong to the regions, and each region stops 3 um
-short of the strip's inner edge, which leaves a lane along every strip for
-the cells that no group holds: the clock tree's leaf buffers, the port
-buffers and the buffers of the repairs. With the gates left out, they
-filled the west end of the channel between the engine rows and their nets
-to the registers crossed the channel's mouth, where global routing
-overflowed. With the whole strip in the region, the clock tree's leaf
-buffers stood far from their registers (run record Routing overflow).
-The strips' logic now spreads along the strips beside the port pins.
+The gates therefore belong to the regions. The strips beside the engines
+(4.056 um, 3 um of rows) are narrower than a region's lane of 3 um
+(``STRIP_LANE``), so they join no region and hold the cells that no group
+holds: the port buffers, the repeaters and the clock tree's buffers. A
+strip wider than its lane would join its region with the lane left free,
+as in releases up to 1.2, whose strips were 10.2 um. Each region stops
+1 um short of the fading partition and of the south engine row, and so
+stays out of the channel above the fading partition, whose ends hold only
+repeaters, the H-tree's buffers, the tap gates and the gain link's
+registers (design review, row C4). With the gates left out of the regions,
+release 1.1's gates filled the west end of the channel between the engine
+rows and overflowed its mouth (run record Routing overflow).
 
 The gain link, the clock control and the reset registers are left free and
 settle in the channels near the partition pins they drive.
 
-The feed registers of u_engine_1 and u_engine_3 stand in the west strip,
-and the result bus registers of u_engine_0 and u_engine_2 in the east
-strip, beside the slot sums. Those links cross the neighbouring engine on
-M6 and M7 (about 120 um and more), which the wire share of the partition
-budgets (400 ps) covers with room to spare. In exchange the slot sums and
-the output stages' accumulators, the top's tightest paths, see short
-wires.
+The feed registers of every engine stand in the west pocket and the
+result bus registers in the east pocket, beside the slot sums. The links
+to the engines run up the strips, the vertical channel and over the
+engines on M6 and M7, up to about 300 um, which the wire share of the
+partition budgets (400 ps) covers (Partition port budgets, Links on the
+final layout). In exchange the slot sums and the output stages'
+accumulators, the top's tightest paths, see short wires.
 
 Pins
 ----
@@ -136,16 +156,17 @@ south  1     ``clk``, at the middle of the edge on M5
 
 The pin placer orders each edge after the first placement, so the scan
 pins of each partition's chains end up above that partition's west and
-east edges. West and east pins are on M4, north and south pins on M5. Pins
+east edges, and the west and east pins gather at the lower end of their
+edges, beside the pockets (y = 12 to 151 um in the current layout). West and east pins are on M4, north and south pins on M5. Pins
 stand at least 2 um apart and 12 um clear of the die's corners, so that
 the chip's wires can reach them.
 
 Scan
 ----
 
-The top's own 1,176 flops (all but the two reset synchronizer flops) are
+The top's own 1,185 flops (all but the two reset synchronizer flops) are
 swapped for scan flops after the floorplan and stitched after the first
-placement into chains 0 to 3 of 294 flops each. Chain k takes the k-th
+placement into chains 0 to 3 of 296 or 297 flops. Chain k takes the k-th
 quarter of the flops from west to east, runs south along its west half
 and back north along its east half, so it starts and ends near its ports
 on the north edge. The partitions' chains go straight from their ports to
@@ -187,11 +208,12 @@ and the grid is built around those rows. The mesh is:
 item                       value
 =========================  ==========================================================
 bump grid                  30 um in x and y, 8 columns x 10 rows, VDD and VSS in
-                           alternate columns (40 bumps a rail)
+                           alternate columns (40 bumps a rail); generated from the
+                           layout's M9 straps (``make bump-sources``)
 M9 straps                  2 um wide, 6.666 um apart for each rail, VDD and VSS
                            3.333 um apart
 M8 middle rows             across the die at the middle of each partition row
-                           (y = 30.51, 120.399 and 235.785 um): eight straps,
+                           (y = 26.595, 112.575 and 227.961 um): eight straps,
                            0.48 um wide, 1.5 um from centre to centre, VDD and VSS
                            alternating
 M8 straps                  2 um wide, 12 um apart for each rail, VDD and VSS 6 um
@@ -201,14 +223,20 @@ M5 to M8 via stacks        at every crossing of a rail's M5 and M8 straps, five 
 M5 straps, top             0.12 um wide, 5.4 um apart for each rail
 M5 straps, engine          0.12 um wide, 3.6 um apart for each rail, VDD 1.8 um from
                            VSS (28 pins a rail)
-M5 straps, fading          0.12 um wide, 5.4 um apart for each rail (20 pins a rail)
+M5 straps, fading          0.12 um wide, 5.4 um apart for each rail (23 pins a rail)
 =========================  ==========================================================
 
-The bump columns stand 30 um apart: VSS columns at x = 16.08, 76.08,
-136.08 and 196.08 um, VDD columns at 46.08, 106.08, 166.08 and 226.08 um,
-and rows at y = 13.365 + 30 i um. Each bump is a 16 um pad over three M9
-straps of its rail, one of them under the bump's centre, and sign-off takes
-it as three source points on each of them, 6 um apart.
+The bump grid is centred on the die: its columns stand 30 um apart from
+x = 9.615 um, each moved onto the nearest M9 strap of its rail (VSS
+columns at x = 9.214, 69.208, 129.202 and 189.196 um, VDD columns at
+39.211, 99.205, 159.199 and 219.193 um), and its rows at y = 9.45 + 30 i
+um. Each bump is a 16 um pad over three M9 straps of its rail, one of
+them under the bump's centre, and sign-off takes it as three source
+points on each of them, 6 um apart. ``scripts/bump_sources.py`` derives
+this table from the final layout into ``signoff/slice_bumps.toml``, and
+``make check-bumps`` fails when the committed table and the layout part.
+The die of release 1.3 is 7.8 um shorter than release 1.2's, and the ten
+rows still fit; the compact plan's shorter die would have held nine.
 
 M9 carries the current along the bump columns and M8 across them. M9 is
 dense because it costs no routing: the top routes on M1 to M7 only. Every

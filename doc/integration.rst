@@ -1,7 +1,7 @@
 Woodpecker-CE convolver slice: chip integration
 ===============================================
 
-The convolver slice is a hard block of 241.596 x 296.73 um that the
+The convolver slice is a hard block of 229.23 x 288.9 um that the
 emulator chip places eight times. It has one clock, ``clk`` at 1.0 GHz,
 one asynchronous reset, two input streams on its west edge, two output
 streams on its east edge and 44 scan chains whose pins line its north
@@ -22,9 +22,9 @@ Views
 ``build/handoff``, one folder a level (``slice``, ``engine``,
 ``fading``), with a ``MANIFEST`` that lists each file with its level,
 corner or mode, checksum, and the commit and run that made it. The
-slice's views are those of release 1.2, the released layout with its
-functional ECO, which ``make handoff`` applies first. The chip needs the
-slice's own views. The partitions' views are there for a chip team that
+slice's views are those of release 1.3, the compact outline built from
+the RTL with release 1.2's ECO folded in. The chip needs the slice's own
+views. The partitions' views are there for a chip team that
 wants to time the slice flat.
 
 ==========================================  ===================================================
@@ -57,7 +57,7 @@ budget is counted from the clock arrival of the register nearest the
 mean, late for input setup and output hold and early for input hold and
 output setup. A second session reads each written file back and compares
 every port's slack with the original constraints. No port gains slack.
-Outputs lose up to 41 ps at SS and 32 ps at FF, the credit for the clock
+Outputs lose up to 33.8 ps at SS and 22.8 ps at FF, the credit for the clock
 path they share with that register, which a timer without the register
 can't give. Every port keeps a positive slack.
 
@@ -70,11 +70,11 @@ the corners, on the tracks of their layer.
 =====  =====  ====  ========  ===================  =================================================
 edge   layer  pins  pitch     span along the edge  ports
 =====  =====  ====  ========  ===================  =================================================
-west   M4     70    2.016 um  y = 108.8 to 247.9   ``s_axis_in0_*`` (36), ``s_axis_in1_*`` (34)
-east   M4     66    2.016 um  y = 110.8 to 241.8   ``m_axis_out0_*`` (33), ``m_axis_out1_*`` (33)
-north  M5     90    2.016 um  x = 12.0 to 227.7    ``rst_n``, ``scan_en``, ``scan_in[43:0]``,
+west   M4     70    2.016 um  y = 12.0 to 151.1    ``s_axis_in0_*`` (36), ``s_axis_in1_*`` (34)
+east   M4     66    2.016 um  y = 12.0 to 143.1    ``m_axis_out0_*`` (33), ``m_axis_out1_*`` (33)
+north  M5     90    2.016 um  x = 12.0 to 215.6    ``rst_n``, ``scan_en``, ``scan_in[43:0]``,
                                                    ``scan_out[43:0]``
-south  M5     1               x = 120.780          ``clk``
+south  M5     1               x = 114.636          ``clk``
 =====  =====  ====  ========  ===================  =================================================
 
 Pin shapes are 84 x 24 nm on M4 and 24 x 84 nm on M5, and the clock pin
@@ -90,25 +90,22 @@ balanced to the partitions' mean register arrival (Clock tree document).
 The registers behind every functional port are the top's own, so the
 slice's insertion delay is their mean arrival, from which all port
 budgets count. The scan ports of chains 4 to 43 lead straight to the
-partitions' chains, whose registers arrive 30 to 36 ps after that mean
+partitions' chains, whose registers arrive 29 to 36 ps after that mean
 at SS.
 
 ======  ==================  =================  ==========================
 corner  mean arrival (ps)   the top's          Liberty clock tree path,
                             registers (ps)     at a 10 ps slew (ps)
 ======  ==================  =================  ==========================
-SS      335.7               327.2 to 340.2     311.6 to 380.6
-FF      191.2               178.5 to 195.9     172.9 to 228.9
+SS      331.9               319.1 to 342.0     302.1 to 381.7
+FF      184.0               169.0 to 197.6     162.9 to 229.6
 ======  ==================  =================  ==========================
 
-Over the corners the insertion runs from 191.2 ps (FF) to 335.7 ps (SS).
+Over the corners the insertion runs from 184.0 ps (FF) to 331.9 ps (SS).
 All eight slices are the same layout, so they see the same insertion at
 each corner. The chip's tree balances them by delivering the same arrival
-to every slice's ``clk`` pin. Figures are from the final layouts of
-commit 52081c5's scripts and their hand-off on 2026-12-21 at 04:37 UTC
-(``make clock-excerpt``). The ECO of release 1.2 left the clock tree as it
-was, and the hand-off of the ECO'd slice (2026-12-21 09:47 UTC, commit
-f3f00b3) reads the same figures within 0.1 ps.
+to every slice's ``clk`` pin. Figures are from release 1.3's final
+layouts and their hand-off (``make clock-excerpt``).
 
 Port budgets
 ------------
@@ -120,21 +117,22 @@ as the hand-off SDC writes them, they become:
 ==================================  =======================  ==============  ==============
 ports                               budget                   SS max, min     FF max, min
 ==================================  =======================  ==============  ==============
-``s_axis_*`` inputs                 400 ps after the mean    762.0, 709.4    605.5, 577.0
-``tready`` and ``m_axis_*``         500 ps before, 0 after   190.6, -362.0   323.0, -205.5
-``scan_in``, ``scan_en``            30% of the period after  662.0, 309.4    505.5, 177.0
-``scan_out``                        30% before, 0 after      -9.4, -362.0    123.0, -205.5
+``s_axis_*`` inputs                 400 ps after the mean    759.3, 704.6    598.6, 569.3
+``tready`` and ``m_axis_*``         500 ps before, 0 after   195.4, -359.3   330.7, -198.6
+``scan_in``, ``scan_en``            30% of the period after  659.3, 304.6    498.6, 169.3
+``scan_out``                        30% before, 0 after      -4.6, -359.3    130.7, -198.6
 ``rst_n``                           1,000 ps from the pin    1,000           1,000
 ==================================  =======================  ==============  ==============
 
-The resolved numbers are those of the hand-off SDC files of the final
-layouts (``make handoff``, 2026-12-21 04:37 UTC, commit 52081c5's
-scripts), which are the ones to use. The scan figures are those of
-functional mode. In shift mode the scan budgets scale with the 10 ns
-period (an input delay of 3,362.0 ps at SS, for example). The reference
-register's clock arrives at 309.4 to 362.0 ps at SS and 177.0 to 205.5 ps
-at FF, early to late, which is why the resolved numbers stand 14 to 26 ps
-off the mean. Every input is driven by
+The resolved numbers are those of the hand-off SDC files of release
+1.3's final layouts (``make handoff``), which are the ones to use. The
+scan figures are those of functional mode. In shift mode the scan budgets
+scale with the 10 ns period (an input delay of 3,359.3 ps at SS, for
+example). The reference register's clock arrives at 304.6 to 359.3 ps at
+SS and 169.3 to 198.6 ps at FF, early to late, which is why the resolved
+numbers stand 14 to 27 ps off the mean. The layout flow holds the scan
+inputs 15 ps earlier than these budgets for its own hold repair (runs
+record Compact outline); the hand-off files give the budgets themselves. Every input is driven by
 a BUFx4 of the kit in our constraints, and every output carries 10 fF.
 
 Reset
@@ -159,13 +157,14 @@ input to its output, so a chain of odd length inverts the data it shifts.
 ========  ===================  ==========================  ================
 chains    level                length (flops)              inverting
 ========  ===================  ==========================  ================
-0 to 3    the top's own        294 each                    none
+0 to 3    the top's own        296, 296, 296, 297          chain 3
 4 to 11   ``u_fading``         403 (chain 4), 404          chain 4
-12 to 43  ``u_engine_0`` to    294 (even chains), 295      the odd chains
-          ``_3``, 8 each       (odd chains)
+12 to 43  ``u_engine_0`` to    289 or 290                  chains 12, 14, 17,
+          ``_3``, 8 each                                   20, 22, 25, 28, 30,
+                                                           33, 36, 38 and 41
 ========  ===================  ==========================  ================
 
-That is 13,831 flops, and the longest chain needs 404 shift cycles, about
+That is 13,684 flops, and the longest chain needs 404 shift cycles, about
 4.0 us at the 100 MHz shift clock. ``convolver_slice.scan_chains.txt``
 lists each chain's flops in shift order, traced from pin to pin through
 the final layout.
@@ -183,18 +182,21 @@ Supply
 
 The slice takes VDD and VSS from bumps on M9. Its mesh is laid for a
 bump grid of 30 um in x and y, eight columns by ten rows, with VDD and VSS
-in alternate columns: VSS at x = 16.08 + 60j um, VDD at x = 46.08 + 60j um,
-rows at y = 13.365 + 30i um (i = 0 to 9, j = 0 to 3), 40 bumps a rail.
-Each bump is a 16 um pad over three M9 straps of its own rail.
+in alternate columns: VSS at x = 9.214, 69.208, 129.202 and 189.196 um,
+VDD at x = 39.211, 99.205, 159.199 and 219.193 um, rows at y = 9.45 + 30i
+um (i = 0 to 9), 40 bumps a rail. Each bump is a 16 um pad over three M9
+straps of its own rail. The sign-off configuration's source points
+(``signoff/slice_bumps.toml``) are generated from the layout's M9 straps
+(``make bump-sources``; ``make check-bumps`` compares them).
 
 ==========  ======  =====  =========  =====  ===============================
 rail        layer   width  pitch      count  first strap's centre
 ==========  ======  =====  =========  =====  ===============================
-VDD, VSS    M9      2 um   6.666 um   36     x = 5.881 (VDD), 2.548 (VSS)
-VDD, VSS    M8      2 um   12 um      21/22  y = 10.080 (VDD), 4.080 (VSS)
+VDD, VSS    M9      2 um   6.666 um   34     x = 5.881 (VDD), 2.548 (VSS)
+VDD, VSS    M8      2 um   12 um      18/20  y = 10.080 (VDD), 4.080 (VSS)
 VDD, VSS    M8      0.48   3 um       14/12  the partitions' middle rows
-VDD, VSS    M5      0.12   5.4 um     45     x = 2.472 (VDD), 2.280 (VSS)
-            M1, M2  0.018  0.54 um    546    the rows' rails
+VDD, VSS    M5      0.12   5.4 um     43     x = 2.472 (VDD), 2.280 (VSS)
+            M1, M2  0.018  0.54 um    531    the rows' rails
 ==========  ======  =====  =========  =====  ===============================
 
 The partitions take their supply through their own M5 straps (0.12 um,
@@ -203,7 +205,7 @@ partition), which the mesh reaches by via stacks from M8. Narrow M8
 straps run across the middle of each row of partitions, with a stack at
 every partition pin of their rail (Floorplan, Power). The strap figures
 are read from the final layout by ``make handoff``
-(``convolver_slice.supply.txt``, hand-off of 2026-12-21 04:37 UTC).
+(``convolver_slice.supply.txt``).
 
 On sign-off's workload the slice of release 1.2 draws 158.5 mW, 226 mA
 on each rail at 0.7 V, or about 5.7 mA a bump when the 40 bumps of a rail

@@ -536,7 +536,7 @@ Cases of the read of release 1.1
 
 Rows P1 to P3 of the design review came from a read of release 1.1 (commit
 74a32cc). Their cases sit at the ends of four runs, and were run on the
-released RTL and on the RTL as the ECO patches it, with sign-off's
+released RTL and on the RTL as the ECO patches it (release 1.3's RTL), with sign-off's
 Verilator build of the bench. The bench stops a run after eight errors, so
 the parking sweep was also run one step at a time on the released RTL.
 
@@ -621,6 +621,19 @@ again. Coverage of the patched RTL is 905 of 907 lines and 419 of 421
 branches in the slice's run (the two lines and one branch of
 ``history_window`` and one branch of ``tap_engine`` that the engine's run
 also misses).
+
+Release 1.3 folds the patch into ``rtl/`` and changes nothing else in the
+RTL, and the bench and its cases are locked. The draws stay release
+1.2's: runs of the mutant check at tag ``v1.2`` and on release 1.3's RTL,
+both made on 2026-12-21, drew the same 52, 57 and 52 mutants (slice,
+engine, fading), change by change once the patched copy's path is read as
+``rtl/``, and gave each the same verdict: slice 25 of 30 and 18 of 20
+with the same five survivors, engine 27 of 30 and 19 of 20, fading 29 of
+30 and 19 of 20. The engine's one more catch than in release 1.2's
+clean-checkout run comes from the check's run, not from the RTL, since
+the tag's own run catches it too; we did not look further into which
+verdict moved. Coverage on release 1.3's RTL: engine 386 of 388 lines and
+171 of 173 branches, fading 226 of 226 and 109 of 109.
 
 The survivors of draw 0 cannot change an output, so no run at the ports
 can catch them. The inner checks catch those marked below, which we

@@ -24,14 +24,14 @@ ECO stage finds that net by query and puts an AND of it with the fading
 gate register's inverted output between it and its loads. Synthesis of the
 changed logic alone gave one AND2x2 for it.
 
-=========  ========================  ==============  ==================  ===============
-engine     hold net (released)       its driver      patch cell          placed at (um)
-=========  ========================  ==============  ==================  ===============
+=========  ========================  ==============  ====================  ===============
+engine     hold net (released)       its driver      patch cell            placed at (um)
+=========  ========================  ==============  ====================  ===============
 0          ``net3564``               load_slew3614   eco_engine_hold_0_1   76.518, 177.93
 1          ``net1813``               rebuffer1818    eco_engine_hold_1_1   66.312, 179.55
 2          ``_04723_``               _08183_         eco_engine_hold_2_1   21.060, 174.42
-3          ``net3620``               load_slew3670   eco_engine_hold_3_1  151.254, 175.50
-=========  ========================  ==============  ==================  ===============
+3          ``net3620``               load_slew3670   eco_engine_hold_3_1   151.254, 175.50
+=========  ========================  ==============  ====================  ===============
 
 Sign-off's frozen check on the result, against the released DEF::
 

@@ -305,20 +305,20 @@ Each change was judged at global route on the netlist of commit a853d3f,
 in a scratch build of its own, and the last one reached sign-off's slack,
 electrical, clock and drop checks:
 
-=====  ==================  ===========  ===========  =====  ============  ==========================================
-run    bank pin edges      M5 straps    placer aim   slew   final global  where the last edge was
-                                                     margin route
-=====  ==================  ===========  ===========  =====  ============  ==========================================
-old    site grid, 7.0 um   pairs        1.0          0      1 on 1        bank 4's corner, M3 (9 used 10)
-A      gcell grid, 7.41    pairs        1.0          0      1 on 1        (63.27, 36.48), interpolator adders, under
-                                                                          a VSS and VDD strap pair
-B      gcell grid, 7.41    alternating  1.0          0      1 on 1        (57.57, 54.15), under the window logic
-C      gcell grid, 7.41    pairs        0.95         0      1 on 1        (62.70, 34.77), interpolator adders
-D      gcell grid, 7.41    alternating  0.95         0      0             none; sign-off's electrical check then
-                                                                          failed on one slew (below)
-E      gcell grid, 7.41    alternating  0.95         10%    1 on 1        (60.99, 34.20), interpolator adders
-F      gcell grid, 7.41    alternating  0.90         10%    0             none (tightest area 98%)
-=====  ==================  ===========  ===========  =====  ============  ==========================================
+=====  ==================  ===========  ===========  ======  ============  ==========================================
+run    bank pin edges      M5 straps    placer aim   slew    final global  where the last edge was
+                                                     margin  route
+=====  ==================  ===========  ===========  ======  ============  ==========================================
+old    site grid, 7.0 um   pairs        1.0          0       1 on 1        bank 4's corner, M3 (9 used 10)
+A      gcell grid, 7.41    pairs        1.0          0       1 on 1        (63.27, 36.48), interpolator adders, under
+                                                                           a VSS and VDD strap pair
+B      gcell grid, 7.41    alternating  1.0          0       1 on 1        (57.57, 54.15), under the window logic
+C      gcell grid, 7.41    pairs        0.95         0       1 on 1        (62.70, 34.77), interpolator adders
+D      gcell grid, 7.41    alternating  0.95         0       0             none; sign-off's electrical check then
+                                                                           failed on one slew (below)
+E      gcell grid, 7.41    alternating  0.95         10%     1 on 1        (60.99, 34.20), interpolator adders
+F      gcell grid, 7.41    alternating  0.90         10%     0             none (tightest area 98%)
+=====  ==================  ===========  ===========  ======  ============  ==========================================
 
 * Banks on the gcell grid (run A). The pin edges now stand on gcell
   boundaries and each channel is 13 gcells wide (7.41 um), so no gcell at

@@ -96,13 +96,14 @@ mean before any hold buffer is added. The repair after the tree and after
 global routing then added 68 hold buffers, 0.46% of the top's cell area
 (``make hold-share-slice``).
 
-On the routed layout the top's registers came out 35.3 ps ahead of the
-partitions' mean at SS and 29.7 ps at FF (tap report below), more than
+On the routed layout the top's registers came out 34.0 ps ahead of the
+partitions' mean at SS and 28.9 ps at FF (tap report below), more than
 the 20 ps that the port budgets assume for a channel register, since the
 balance is struck on placement estimates. Flat timing, which has the last
-word, meets setup and hold on every link in both modes (below), and the
-hold slack on the links from the top's scan pins into the partitions'
-chains is the thinnest (+2.0 ps at FF in shift mode).
+word, meets setup and hold on every link in both modes (below). Sign-off
+first failed one link on it, a scan pin straight into an engine's chain,
+which the layout flow now repairs with room (runs record Compact
+outline).
 
 Tap arrivals
 ------------
@@ -116,21 +117,21 @@ check-taps``; ``make handoff`` keeps it as
 ``build/handoff/slice/convolver_slice.taps.txt``)::
 
     partition      SS tap     SS regs    FF tap     FF regs
-    u_engine_0     170.5      368.8      101.4      218.4
-    u_engine_1     170.2      368.6      101.2      218.2
-    u_engine_2     170.6      369.0      101.4      218.5
-    u_engine_3     170.3      368.7      101.3      218.3
-    u_fading       189.3      361.9      101.4      196.4
+    u_engine_0     169.0      367.3      100.3      217.3
+    u_engine_1     168.7      367.1      100.1      217.1
+    u_engine_2     169.1      367.5      100.3      217.3
+    u_engine_3     168.8      367.2      100.1      217.1
+    u_fading       188.0      360.6      100.7      195.6
 
-    SS: engine taps spread 0.4 ps (limit 15); top registers 319.6 to 341.2 ps, mean 332.1 ps, ...
-    FF: engine taps spread 0.2 ps (limit 15); top registers 169.4 to 197.4 ps, mean 184.2 ps, ...
+    SS: engine taps spread 0.4 ps (limit 15); top registers 319.1 to 342.0 ps, mean 331.9 ps, ...
+    FF: engine taps spread 0.2 ps (limit 15); top registers 169.0 to 197.6 ps, mean 184.0 ps, ...
 
 The four engine taps lie within 0.4 ps of each other at SS and 0.2 ps at
-FF, well inside the 15 ps. The fading tap comes 18.9 ps after the engine
-taps' mean at SS and level with it at FF, since the fading partition's
-own tree is shorter than the engine's, and its registers (361.9 and
-196.4 ps) lie 6.9 ps ahead of the engines' at SS and 22 ps at FF. The
-top's own registers arrive 35.3 ps (SS) and 29.7 ps (FF) ahead of the
+FF, well inside the 15 ps. The fading tap comes 19.1 ps after the engine
+taps' mean at SS and 0.5 ps after it at FF, since the fading partition's
+own tree is shorter than the engine's, and its registers (360.6 and
+195.6 ps) lie 6.7 ps ahead of the engines' at SS and 21.6 ps at FF. The
+top's own registers arrive 34.0 ps (SS) and 28.9 ps (FF) ahead of the
 partitions' mean.
 ``make clock-excerpt`` prints these figures again from a new hand-off.
 
@@ -158,10 +159,10 @@ check-flat``).
 =====  ======  =========  =========  =========  =========
 mode   corner  setup      hold       insertion  skew
 =====  ======  =========  =========  =========  =========
-func   SS      +30.6      +29.0      412.9      69.3
-func   FF      +312.3     +8.8       238.1      61.7
-shift  SS      +401.5     +29.0      412.9      69.3
-shift  FF      +691.8     +2.0       238.1      61.7
+func   SS      +30.6      +29.0      411.3      68.3
+func   FF      +319.8     +8.8       236.8      60.9
+shift  SS      +392.8     +29.0      411.3      68.3
+shift  FF      +689.2     +8.8       236.8      60.9
 =====  ======  =========  =========  =========  =========
 
 Insertion is the latest clock arrival at any of these pins and skew the
@@ -171,13 +172,11 @@ into the interpolator's first product (``coefficients[1]`` to
 ``product[0][24]`` of ``u_engine_3``), as on release 1.2's layout. The
 worst hold path in func mode lies inside the fading partition, between
 two of its settings registers (``los_amp_active[8][12]`` to
-``los_amp_written[3][8]``, +8.8 ps); in shift mode it is the top's scan
-input ``scan_in[21]`` into the first flop of a chain of ``u_engine_1``
-(+2.0 ps), a port path whose wire runs from the north edge. Against
+``los_amp_written[3][8]``, +8.8 ps), and so in shift mode. Against
 release 1.2 (+9.0 ps hold, 59.3 ps skew at SS) the skew rose with the
-top's registers, which come out 35 ps ahead of the partitions' mean
-instead of about 20 (tap report above); insertion, set by the engines'
-own trees, stayed at 410 to 413 ps.
+top's registers, which come out 34 ps ahead of the partitions' mean
+instead of about 30 (tap report above); insertion, set by the engines'
+own trees, stayed at about 411 ps.
 
 In shift mode ``scan_en`` holds every clock gate open through its test
 enable, and the timer then passes only the falling edge through the gate,
@@ -185,7 +184,7 @@ which at first left 12,725 of the clock pins (all behind gates) without a
 rising clock. The flat run in shift mode therefore takes the gates' test
 enables as 0, which leaves each gate to its own enable and passes both
 edges. The setup slack in shift mode is that of the reset's bound, since every
-register path has the 10 ns period: +401.5 ps on release 1.3's layout,
+register path has the 10 ns period: +392.8 ps on release 1.3's layout,
 where the synchronizer stands at the upper corner of the west pocket
 (52.1, 58.6 um) and ``rst_n`` enters at the middle of the north edge, so
 the input crosses about 290 um of the die through 20 buffers (630 ps);
@@ -198,11 +197,11 @@ The chip feeds eight slices from its own tree and balances them at their
 ``clk`` pins, so what it needs of the slice is the insertion behind that
 pin. Every functional port of the slice is held by one of the top's own
 registers, and the port budgets count from those registers' mean arrival. That mean
-is the slice's insertion delay: 335.7 ps at SS and 191.2 ps at FF, a
-range of 144.5 ps over the corners. The top's registers spread around it
-from 327.2 to 340.2 ps at SS and from 178.5 to 195.9 ps at FF, and the
-slice's own Liberty view gives its clock pin a tree path of 311.6 to
-380.6 ps at SS and 172.9 to 228.9 ps at FF (at a 10 ps slew at the
+is the slice's insertion delay: 331.9 ps at SS and 184.0 ps at FF, a
+range of 147.9 ps over the corners. The top's registers spread around it
+from 319.1 to 342.0 ps at SS and from 169.0 to 197.6 ps at FF, and the
+slice's own Liberty view gives its clock pin a tree path of 302.1 to
+381.7 ps at SS and 162.9 to 229.6 ps at FF (at a 10 ps slew at the
 pin). Flat, the latest of all clock pins, the partitions'
 registers and SRAMs included, is the insertion in the table above. The
 figures come from the same hand-off as the tap report

@@ -7,19 +7,22 @@ SRAMs, 30 ps uncertainty) with ideal clocks and placement parasitics, on
 scan flops and the RTL's clock gates (``make report-LEVEL``). Cell counts
 leave out taps. The record of each run gives cause and fix.
 
-=======  ===================  ===================  ======  ======  ======  ======  =====  ======================
-level    netlist              outline (um)         util.   cells   SLVT    WNS gp  WNS    record
+=======  ===================  ===================  ======  ======  ======  ======  ======  ======================
+level    netlist              outline (um)         util.   cells   SLVT    WNS gp  WNS     record
                                                                            (ps)    dp
                                                                                    (ps)
-=======  ===================  ===================  ======  ======  ======  ======  =====  ======================
-engine   17,153 cells, L = 7  105.3 x 105.3        50.2%   19,033  9.7%    --      +5.4   Engine floorplan
-engine   same                 103.518 x 103.41     52.0%   18,929  9.5%    +2.4    +4.8   Engine floorplan
-engine   same                 103.518 x 103.41     52.0%   19,038  10.2%   --      -3.9   Pins and scan enable
-engine   17,502 cells         103.518 x 103.41     52.0%   19,327  8.4%    +8.0    +9.9   Pins and scan enable
-fading   12,534 cells         107.568 x 52.38      54.2%   13,337  4.5%    +23.9   +26.3  Fading floorplan
-fading   12,532 cells         107.568 x 52.38      54.0%   13,239  4.3%    +57.8   +47.3  Pins and scan enable
-slice    4,650 cells          241.596 x 296.73     70.3%   6,087   4.1%    -99.3   +34.9  Slice placement
-=======  ===================  ===================  ======  ======  ======  ======  =====  ======================
+=======  ===================  ===================  ======  ======  ======  ======  ======  ======================
+engine   17,153 cells, L = 7  105.3 x 105.3        50.2%   19,033  9.7%    --      +5.4    Engine floorplan
+engine   same                 103.518 x 103.41     52.0%   18,929  9.5%    +2.4    +4.8    Engine floorplan
+engine   same                 103.518 x 103.41     52.0%   19,038  10.2%   --      -3.9    Pins and scan enable
+engine   17,502 cells         103.518 x 103.41     52.0%   19,327  8.4%    +8.0    +9.9    Pins and scan enable
+fading   12,534 cells         107.568 x 52.38      54.2%   13,337  4.5%    +23.9   +26.3   Fading floorplan
+fading   12,532 cells         107.568 x 52.38      54.0%   13,239  4.3%    +57.8   +47.3   Pins and scan enable
+slice    4,650 cells          241.596 x 296.73     70.3%   6,087   4.1%    -99.3   +34.9   Slice placement
+fading   12,530 cells         216 x 25.92, strip   53.6%   13,287  3.2%    +63.8   +64.7   Compact outline
+fading   same                 123.336 x 44.55      53.8%   13,230  4.8%    +46.6   +38.3   Compact outline
+slice    4,684 cells          229.23 x 288.9       75.8%   6,043   4.3%    +84.7   +107.3  Compact outline
+=======  ===================  ===================  ======  ======  ======  ======  ======  ======================
 
 Synthesis alone was tried at other interpolator lengths (Engine
 interpolator length).
@@ -73,6 +76,12 @@ engine   banks on the gcell grid,   sign-off        +36.2   0     +8.4   0      
          alternating straps
 slice    on that engine             sign-off        +34.7   0     +7.6   0            0, 0   49,713  Closure
 slice    functional ECO, 4 cells    sign-off        +34.7   0     +7.6   0            0, 0   49,713  Functional ECO
+fading   strip, sine table turned   pin access      --      --    --     --           --     2,860   Compact outline
+fading   upright table, 44.55 um    sign-off        +53.8   0     +7.3   0            0, 0   2,921   Compact outline
+slice    compact outline, 4 um      sign-off        +123.3  0     -6.5   0            0, 0   49,619  Compact outline
+         strips
+slice    scan inputs held earlier   sign-off        SLICE_SETUP  0     SLICE_HOLD   0            0, 0   49,619  Compact outline
+         in the flow
 =======  =========================  ==============  ======  ====  =====  ===========  =====  ======  =====================
 
 The clock trees, their settings and the hold buffers are in the record
@@ -97,3 +106,15 @@ The last row is release 1.1's slice with the functional ECO of release
 round). The ECO's incremental global route reported no overflow, and its
 DRC counts are the router's markers and the deck's judged violations. The
 clean build's ECO report and path report equal the working tree's.
+
+The rows of the compact outline (release 1.3) are its fading strip's
+trial, which stopped at the router's pin access with 75 of the turned
+table's pins without an access point, the fading partition of record and
+the slice on it, first as built and then with the layout flow holding the
+scan inputs 15 ps earlier (record Compact outline). Their overflow is the
+global route's final one: the router's first routes went over on 103
+edges (fading) and 997 to 1,363 edges (slice) at the platform's reserve,
+and its own rounds cleared them. The slice's first row failed sign-off's
+hold at FF on one scan path into an engine; the last row is the layout
+of release 1.3.
+

@@ -78,9 +78,9 @@ slice    on that engine             sign-off        +34.7   0     +7.6   0      
 slice    functional ECO, 4 cells    sign-off        +34.7   0     +7.6   0            0, 0   49,713  Functional ECO
 fading   strip, sine table turned   pin access      --      --    --     --           --     2,860   Compact outline
 fading   upright table, 44.55 um    sign-off        +53.8   0     +7.3   0            0, 0   2,921   Compact outline
-slice    compact outline, 4 um      sign-off        +123.3  0     -6.5   0            0, 0   49,619  Compact outline
+slice    compact outline, 4 um      sign-off        +123.3  0     -6.5   0            0, 0   --      Compact outline
          strips
-slice    scan inputs held earlier   sign-off        SLICE_SETUP  0     SLICE_HOLD   0            0, 0   49,619  Compact outline
+slice    scan inputs held earlier   sign-off        +124.3  0     +4.1   0            0, 0   49,619  Compact outline
          in the flow
 =======  =========================  ==============  ======  ====  =====  ===========  =====  ======  =====================
 

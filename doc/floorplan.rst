@@ -195,9 +195,9 @@ slice                  148     estimate
 sized for              220     the estimate and half again
 =====================  ======  ===================================================================
 
-At 0.7 V that is 0.31 A, or 4.3 uA per um2 of die. Sign-off's workload
-found 161 mW, 147 mW of it in the four engines (36.8 mW each), so the
-engines' 10,700 um2 each draw about 3.4 W/mm2.
+At 0.7 V that is 0.31 A, or 4.7 uA per um2 of release 1.3's die.
+Sign-off's workload finds 158.5 mW, 145.4 mW of it in the four engines
+(36.35 mW each), so the engines' 10,700 um2 each draw about 3.4 W/mm2.
 
 Sign-off takes a hardened partition as its whole current drawn at its
 supply pins, at the middle of each M5 pin. Every engine therefore pushes
@@ -256,13 +256,14 @@ at 1.9 mA each, where 19 pins carried 2.7 mA. The finer straps take 5% of
 the engine's M5 routing resource, as the global router counts it. The
 fading partition keeps its 5.4 um, since its pins carry 0.65 mA each.
 
-With this grid sign-off reads 1.83% (12.8 mV) on VDD and 1.98% (13.9 mV)
-on VSS at the engines' pins, 0.63% at the fading partition's pins and at
-most 1.17% at the top's own cells, against the top's share of 2.4% (the
-slice's run on the layouts of commit 52081c5's scripts; the split by
-instance is read from its voltage files). The engine's own runs read
-0.20% and 0.26%, so its pins see 2.24% in all on VSS, against the 3% for
-the slice. The engine read 0.13% and 0.14% with its two rails' straps
-side by side, before they were set 1.8 um apart (run record Routing
-overflow). The run record Static drop at the
-partitions' pins gives the runs and the grid that came before.
+With this grid sign-off reads 1.92% (13.4 mV) on VDD at the middle of
+``u_engine_3``'s pins and 1.81% (12.7 mV) on VSS at ``u_engine_0``'s,
+against the top's share of 2.4% (release 1.3's layout, runs record Compact
+outline). The engine's own runs read 0.20% and 0.26%, so its pins see
+2.12% and 2.07% in all, against the 3% for the slice; the fading
+partition's own runs read 0.32% and 0.28%. Release 1.2's die read 1.84%
+and 1.99% at the engines' pins, with two more M9 straps a rail (36 on its
+wider die) and the same number of bumps. The engine read 0.13% and 0.14% with its two rails'
+straps side by side, before they were set 1.8 um apart (run record
+Routing overflow). The run record Static drop at the partitions' pins
+gives the runs and the grid that came before.

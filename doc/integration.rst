@@ -207,16 +207,16 @@ every partition pin of their rail (Floorplan, Power). The strap figures
 are read from the final layout by ``make handoff``
 (``convolver_slice.supply.txt``).
 
-On sign-off's workload the slice of release 1.2 draws 158.5 mW, 226 mA
+On sign-off's workload the slice of release 1.3 draws 158.5 mW, 226 mA
 on each rail at 0.7 V, or about 5.7 mA a bump when the 40 bumps of a rail
-share it evenly. The four engines take 145.4 mW of it. The mesh is sized
-for 220 mW.
+share it evenly. The four engines take 145.4 mW of it and the fading
+partition 9.0 mW. The mesh is sized for 220 mW.
 The slice's static drop limit is 3% of each rail (21 mV), split into 2.4%
 (16.8 mV) for the top and 0.6% (4.2 mV) for each partition. The
-partitions' own runs read 0.20% / 0.26% (engine) and 0.24% / 0.22%
-(fading) on VDD / VSS, and the top reads 1.84% / 1.99% at the engines'
-pins, the worst place in the slice, so every share holds (runs record
-Closure, Third round).
+partitions' own runs read 0.20% / 0.26% (engine) and 0.32% / 0.28%
+(fading) on VDD / VSS, and the top reads 1.92% / 1.81% at the engines'
+pins (``u_engine_3`` on VDD, ``u_engine_0`` on VSS), the worst place in
+the slice, so every share holds (runs record Compact outline).
 
 Estimates
 ---------
@@ -239,18 +239,16 @@ So these rest on estimates:
 Sign-off
 --------
 
-The slice of release 1.2 is release 1.1's layout with one functional ECO
-(``eco/``, runs record Functional ECO). ``make signoff`` from a clean
-checkout of commit c729866 rebuilt every level, applied the ECO and ran
-the sign-off command on each level (runs record Closure, Third round).
-The engine and the fading partition say SIGNOFF PASS. The slice says
-SIGNOFF OPEN with 29 checks passed: every check but the mutant score,
-which is short of the bench's bar and stands in ``signoff/pending``. The
-slice is therefore not signed off. Its configuration,
-``signoff/slice_eco.toml``, judges the ECO'd layout against the RTL as the
-ECO patches it, and holds the released layout as its frozen start (ports,
-pins, outline, clock tree and placement unchanged). What sign-off checked,
-and where it stopped:
+The slice of release 1.3 is the compact outline (runs record Compact
+outline). ``make signoff`` from a clean checkout of commit 674147b rebuilt
+every level and ran the sign-off command on each level. The engine and
+the fading partition say SIGNOFF PASS. The slice says SIGNOFF OPEN with
+29 checks passed: every check but the mutant score, which is short of the
+bench's bar and stands in ``signoff/pending``. The slice is therefore not
+signed off. Its configuration, ``signoff/slice.toml``, adds the release's
+die-area goal (at most 66,500 um2) to the specification's limits, and
+takes the supply bumps from ``signoff/slice_bumps.toml``, which is
+generated from the layout. What sign-off checked, and where it stopped:
 
 =====================  ============================================================
 check                  what it covered
@@ -258,21 +256,21 @@ check                  what it covered
 timing                 both modes at SS and FF, with the partitions as their
                        Liberty views. Flat timing across the levels is ours
                        (``make flat-slice``, Clock tree document)
-DRC                    the kit's deck on 150 of the die's 750 windows, and the
+DRC                    the kit's deck on 134 of the die's 667 windows, and the
                        router's own check over the whole die. Markers in the
-                       13 rules that stock blocks break too are not judged
+                       15 rules that stock blocks break too are not judged
 LVS                    the kit has no LVS deck: metal and vias traced to the
                        cells' pins, no devices extracted, and the partitions not
                        traced inside at the slice's level
 antenna                not applicable, the kit has no antenna rules
 equivalence, RTL       functional mode only (``scan_en`` low) and scan outputs not
-                       compared. The RTL check rests 23 of 4,202 compare points
-                       on 64 random runs of 20,000 cycles
+                       compared. The RTL check rests 25 of 4,202 compare points
+                       on 20,000 random cycles
 power                  activity from a run without cell delays, so no glitch power
 crossings              functional mode only
-drop                   1.84% / 1.99% (VDD / VSS) at the engines' pins against the
-                       top's 2.4%; 0.20% / 0.26% inside the engine and 0.24% /
-                       0.22% inside the fading partition, against 0.6% each
+drop                   1.92% / 1.81% (VDD / VSS) at the engines' pins against the
+                       top's 2.4%; 0.20% / 0.26% inside the engine and 0.32% /
+                       0.28% inside the fading partition, against 0.6% each
 mutants                open: 25 of 30 caught against 26 (``signoff/pending``)
 =====================  ============================================================
 

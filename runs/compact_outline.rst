@@ -254,3 +254,63 @@ the extra edges clock registers that hold their values. That the fading
 gate (release 1.2's new term in the engine gates' hold, review row P1) is
 what holds the gates open then follows from the RTL change, the only one
 in the engines' gate; no report records the fading gate enable itself.
+
+Targets before and after
+------------------------
+
+Release 1.2's figures are those of its clean-checkout ``make signoff``
+of commit c729866 (runs record Closure, Third round). Release 1.3's are
+from the clean-checkout ``make signoff`` of commit 674147b, which
+rebuilt every level from an empty build folder and ran the sign-off
+command on each level and our own checks on that build; the figures equal
+those of the working build's runs recorded above.
+
+=================================  ===========================  ===========================  ==========================
+target (the specification's)       release 1.2                  release 1.3                  run
+=================================  ===========================  ===========================  ==========================
+slice die area (release goal       241.596 x 296.73 um,         229.23 x 288.9 um,           sign-off ``goals`` (slice)
+66,500 um2)                        71,688.8 um2                 66,224.5 um2
+fading outline (goal 5,665 um2)    107.568 x 52.38 um,          123.336 x 44.55 um,          sign-off ``goals`` (fading)
+                                   5,634.4 um2                  5,494.6 um2
+engine outline (goal 10,760 um2)   10,704.8 um2                 10,704.8 um2 (the same       sign-off ``goals`` (engine)
+                                                                layout)
+utilization, engine / fading       52.5% / 55.2% final          52.5% / 55.0% final          ``make check-floorplans``
+(52% / 54%)
+channels (at most 12 um)           11.970 to 11.994 um          11.922 to 12.000 um          ``make check-floorplans``
+setup at SS, engine / fading /     +36.2 / +50.1 / +34.7 ps     +36.2 / +53.8 / +124.3 ps    sign-off ``slack``
+slice
+hold at FF, engine / fading /      +8.4 / +10.4 / +7.6 ps       +8.4 / +7.3 / +4.1 ps        sign-off ``slack``
+slice
+flat setup SS / hold FF, func      +30.6 / +9.0 ps              +30.6 / +8.8 ps              ``make check-flat``
+flat setup SS / hold FF, shift     +858.1 / +9.0 ps             +392.8 / +8.8 ps             ``make check-flat``
+insertion (at most 600 ps)         410.3 ps SS, 236.3 ps FF     411.3 ps SS, 236.8 ps FF     ``make check-flat``
+skew (at most 100 ps)              59.3 ps SS, 49.4 ps FF       68.3 ps SS, 60.9 ps FF       ``make check-flat``
+engine tap spread (15 ps)          0.5 ps SS, 0.3 ps FF         0.4 ps SS, 0.2 ps FF         ``make check-taps``
+drop, engine (0.6% each rail)      0.20% / 0.26%                0.20% / 0.26%                sign-off ``ir`` (engine)
+drop, fading (0.6%)                0.24% / 0.22%                0.32% / 0.28%                sign-off ``ir`` (fading)
+drop, top (2.4%)                   1.84% / 1.99%                1.92% / 1.81%                sign-off ``ir`` (slice)
+drop, engine plus top (3%)         2.04% / 2.25%                2.12% / 2.07%                sum of the two
+idle power (at most 15%)           5.6% running, 4.5% parked    5.7% running, 4.5% parked    ``make check-power``
+full-load power (TT)               158.52 mW (engine 36.35,     158.54 mW (engine 36.35,     sign-off ``power``
+                                   fading 9.18)                 fading 8.95)
+SLVT share (at most 25%)           10.9% (engine 12.9, fading   11.2% (engine 12.9, fading   ``make check-slvt``
+                                   2.4, top 6.2)                3.9, top 7.9)
+hold buffers (under 8%)            1.54 / 1.71 / 1.89%          1.54 / 1.98 / 0.47%          ``make check-hold-share``
+scan chains (at most 500 flops)    44 chains, 13,684 flops,     44 chains, 13,684 flops,     ``make check-scan-slice``
+                                   longest 404                  longest 404; the top's
+                                                                296 or 297
+global routing overflow            none at any step             none at the end of each      the flow's global route
+                                                                level's global route (first
+                                                                routes over, see above)
+DRC, LVS                           no judged marker, clean      no judged marker, clean      sign-off ``drc``, ``lvs``
+mutants (26 of 30, 14 of 20)       engine 26/30, 19/20; fading  engine 27/30, 19/20; fading  sign-off ``mutants``
+                                   29/30, 19/20; slice 25/30    29/30, 19/20; slice 25/30
+                                   (open), 18/20                (open), 18/20
+=================================  ===========================  ===========================  ==========================
+
+The drop pairs are VDD / VSS. The top's worst drop is at the middle of
+``u_engine_3``'s pins on VDD and of ``u_engine_0``'s on VSS. The flat
+shift-mode setup is the reset's bound (Clock tree document, Flat timing).
+Release 1.2's global routes were reported as free of overflow at every
+step; release 1.3's first routes are not, at either level, and the
+router's own rounds clear them before detailed routing.

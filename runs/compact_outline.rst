@@ -180,6 +180,31 @@ buffers on 9 endpoints; its incremental routes reported no overflow.
 
 Detailed route: no marker. Sign-off's figures are in the table below.
 
+Clock tree and supply
+---------------------
+
+The H-tree script finds the partitions, their clock pins and tap gates by
+query, so it needed no change: on the new floorplan its trunk runs at
+x = 114.636 um (the M5 track nearest the die's middle) up to the bar at
+y = 170.268 um, the bar arms are 57.744 and 57.696 um, and the fading tap
+sits 49.95 um up the trunk, nearer the root than the engine taps. It
+matched the fading registers to the engines' with three delay cells
+(four on release 1.2's die) and the top's registers with five. The tap
+report on the final layout gives the engine taps within 0.4 ps at SS and
+0.2 ps at FF (Clock tree document).
+
+The supply mesh keeps its widths and pitches. On the shorter core the
+M8 loop of the power-grid script would have put its last 2 um strap
+0.26 um past the core's top edge, which the grid generator refuses; the
+loop now counts a strap's offset as its lower edge. The bump grid is
+derived from the layout: ``scripts/bump_sources.py`` centres a 30 um grid
+on the die, moves each column onto the nearest M9 strap of its rail and
+writes sign-off's source points into ``signoff/slice_bumps.toml``
+(``make bump-sources``); ``make check-bumps`` fails when the committed
+table and the layout part. The die is 288.9 um high, so ten rows still
+fit (40 bumps a rail), not the nine of the plan's 270.3 um die. The drop
+is in the table below.
+
 Hold into the partitions' scan chains
 -------------------------------------
 

@@ -163,6 +163,8 @@ checks-faults: $(addprefix checks-layout-,$(CHECK_LEVELS))
 	mkdir -p $(CHECKS)/faults/sdc && cp constraints/slice*.sdc $(CHECKS)/faults/sdc/
 	echo "set_clock_latency -source 250 [get_clocks clk]" >> $(CHECKS)/faults/sdc/slice.sdc
 	@$(call expect_failure,flat_late_clock,$(checks_make) flat-slice FLAT_SDC_DIR=$(CHECKS)/faults/sdc FLAT_DIR=$(CHECKS)/faults/flat,over 600 ps)
+	sed -e '0,/\["M9", /s//["M9", 1/' signoff/slice_bumps.toml > $(CHECKS)/faults/slice_bumps.toml
+	@$(call expect_failure,bumps_moved,python3 scripts/bump_sources.py build/slice/final.def --check $(CHECKS)/faults/slice_bumps.toml,is not the table)
 	@$(call expect_failure,taps_slow_bar,$(checks_make) taps-slice TAP_STAGE=6_final TAP_FAULT=htree_east,spread)
 
 # Every level to GDS, sign-off of each, then our own checks. Each run goes

@@ -82,7 +82,12 @@ tap arrivals       the slice's final layout             the four engine taps wit
                                                         each other at SS and FF
 hold buffers       each level's final layout            hold buffers under 8% of the level's
                                                         cell area
+supply bumps       the slice's final DEF and            the committed source points equal the
+                   ``signoff/slice_bumps.toml``         ones that the layout's M9 straps give
 =================  ===================================  ========================================
+
+The bump check (``make check-bumps``, ``bump_sources.py --check``) stands
+outside ``make checks``; ``make signoff`` of release 1.3 did not run it.
 
 Scan shift (``check-scan-LEVEL``, ``scan_shift.py``)
    A generated testbench holds ``scan_en`` high and ``rst_n`` released,
@@ -157,6 +162,8 @@ flat timing       the slice SDC with 250 ps of        ``insertion 665.2 ps at sl
                   source latency added
 tap arrivals      the east end of the H-tree bar      ``engine taps spread ...``
                   slowed down
+supply bumps      the first VDD point of the bump     ``... is not the table that ... gives: run make
+                  table moved 100 um east             bump-sources``
 ================  ==================================  ==================================================
 
 While it was written, the scan check also failed on a true mismatch: the
@@ -168,9 +175,9 @@ Latest results
 --------------
 
 These come from the ``make checks`` of the clean-checkout ``make
-signoff`` of commit c729866 (runs record Closure, Third round): the
-partitions' final layouts and the ECO'd slice, with the parasitics that
-the flow extracted, and the four-state reset on the patched RTL.
+signoff`` of commit 674147b, release 1.3 (runs record Compact outline):
+the final layouts of the compact outline, with the parasitics that the
+flow extracted.
 
 ==================  ======================================================  =======
 check               figure                                                  verdict
@@ -179,15 +186,15 @@ scan shift          engine 8 chains, 2,317 flops, longest 290; fading 8     pass
                     chains, 3,231 flops, longest 404; slice 44 chains with
                     13,684 flops
 four-state reset    every signal known from edge 4, none unknown after      pass
-idle power          standard cells 3.07 mW idle and 2.46 mW parked, 55.1    pass
-                    mW workload: 5.6% and 4.5% (SRAMs 4.9 and 63.1 mW,
+idle power          standard cells 3.16 mW idle and 2.49 mW parked, 55.1    pass
+                    mW workload: 5.7% and 4.5% (SRAMs 4.9 and 63.1 mW,
                     left out)
-SLVT share          engine 12.9%, fading 2.4%, top 6.2%, slice 10.9%        pass
-utilization         engine 52.5%, fading 55.2%                              pass
-channels            11.970 to 11.994 um, six channels                       pass
-flat timing         func: setup +30.6 ps (SS), hold +9.0 ps (FF); shift:    pass
-                    +858.1 and +9.0 ps; insertion 410.3 ps and skew 59.3
-                    ps at SS, 236.3 and 49.4 ps at FF
-tap arrivals        engine taps within 0.5 ps at SS and 0.3 ps at FF        pass
-hold buffers        engine 1.54%, fading 1.71%, top 1.89% of cell area      pass
+SLVT share          engine 12.9%, fading 3.9%, top 7.9%, slice 11.2%        pass
+utilization         engine 52.5%, fading 55.0%                              pass
+channels            11.922 to 12.000 um, six channels                       pass
+flat timing         func: setup +30.6 ps (SS), hold +8.8 ps (FF); shift:    pass
+                    +392.8 and +8.8 ps; insertion 411.3 ps and skew 68.3
+                    ps at SS, 236.8 and 60.9 ps at FF
+tap arrivals        engine taps within 0.4 ps at SS and 0.2 ps at FF        pass
+hold buffers        engine 1.54%, fading 1.98%, top 0.47% of cell area      pass
 ==================  ======================================================  =======

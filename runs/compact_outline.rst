@@ -286,9 +286,11 @@ Targets before and after
 Release 1.2's figures are those of its clean-checkout ``make signoff``
 of commit c729866 (runs record Closure, Third round). Release 1.3's are
 from the clean-checkout ``make signoff`` of commit 674147b, which
-rebuilt every level from an empty build folder and ran the sign-off
-command on each level and our own checks on that build; the figures equal
-those of the working build's runs recorded above.
+rebuilt every level from an empty build folder (its final DEFs equal the
+working build's byte for byte) and ran the sign-off command on each level
+and our own checks on that build, in 61 minutes. Its figures equal those
+of the working build's runs above, but for the idle run's cell power
+(3.16 against 3.14 mW, the same 5.7%).
 
 =================================  ===========================  ===========================  ==========================
 target (the specification's)       release 1.2                  release 1.3                  run

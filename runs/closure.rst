@@ -393,3 +393,33 @@ which holds all three, passed 13 of 13 steps in 13 minutes 9 seconds,
 and ``make handoff`` and ``make checks-faults`` passed in the working tree
 on the ECO'd slice (every own check failing on its spoiled input, as it
 must).
+
+Fourth round: release 1.3
+-------------------------
+
+Release 1.3 is the compact outline (record Compact outline): release
+1.2's RTL with the ECO's patch folded in, the fading partition of
+123.336 x 44.55 um and the slice of 229.23 x 288.9 um (66,224.5 um2,
+within the release's goal of 66,500). ``make signoff`` on a clean clone
+of commit 674147b, with an empty build folder and home and a copy of the
+locked limits beside the clone, rebuilt every level to GDS (final DEFs
+equal to the working build's, byte for byte) and ran the three sign-off
+runs and our own checks in 61 minutes::
+
+    SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fading: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN slice (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults
+
+Every own check passed. On the same build the release runs
+(``--release``) say::
+
+    SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fading: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL slice (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
+
+The slice's mutant row is the one open item, with the same draw and
+survivors as in release 1.2 (Verification, Coverage and mutants). Release
+1.3 is commit 674147b, tagged ``v1.3``; it is not signed off. CI on a
+fresh clone of that commit passed 15 of 15 steps. Later commits are
+documents, records and one planted fault of ``make checks-faults``.
+

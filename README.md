@@ -107,6 +107,18 @@ Open:
   partitions' mean clock arrival, more than the 20 ps that the port
   budgets assume; flat timing meets every link, and the flat skew rose
   from 59.3 to 68.3 ps (Clock tree document).
+- The global routes of the fading partition and the slice reach
+  detailed routing without overflow, but their first routes now go over
+  (103 edges in the fading partition, up to 1,363 in the slice, each one
+  track) before the router's own rounds clear them; release 1.2's were
+  free at every step (runs: Compact outline).
+- In a working tree, a later `finish-LEVEL` run that merges a
+  partition's GDS again makes the slice's levels check fail until that
+  partition's own sign-off runs again on the new GDS; `make signoff` runs
+  them in order and is not affected.
+- The bump check (`make check-bumps`) is not among `make checks`, so
+  `make signoff` does not run it; it passed on this layout and fails on
+  its planted fault.
 - The specification states the fading partition's outcome for a reset
   inside its slots only for frames every four cycles; the model stops on
   any other case (Verification, Cases of the read of release 1.1).

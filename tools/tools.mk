@@ -52,7 +52,7 @@ build/synth/%/netlist.stamp: build/hash/synth-%.sha
 	touch $@
 
 # The layout flow on the router, from the synthesized netlist
-ORFS_TOOLS := OPENROAD_EXE=$(PNR_TOOL_EXE) NUM_CORES=$(THREADS)
+ORFS_TOOLS := OPENROAD_EXE=$(PNR_TOOL_EXE) NUM_CORES=$(THREADS) ROUTED_REPAIR_TCL=$(CURDIR)/tools/routed_repair.tcl
 
 # Equivalence of the stitched layout netlist with the RTL, in functional
 # mode (scan_en held at 0, scan outputs left out on both sides). The checker

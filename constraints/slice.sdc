@@ -81,8 +81,13 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # Reset (north)
 # rst_n is asynchronous. It clears the two synchronizer flops at once and
 # lowers both tready outputs in the same cycle, so it has no input delay
-# and is held to a bound of one functional cycle from the pin instead.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1000
+# and is held to a bound of one functional cycle from the pin instead:
+# the mode's clock period, or in shift mode the functional period that
+# the shift mode file names.
+if {![info exists functional_period]} {
+    set functional_period $clock_period
+}
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $functional_period
 # The synchronizer releases the reset on a clock edge of its own, so
 # there is no hold relation between the pin and any register.
 set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,4 @@
+# Fading partition, functional mode of the 1.1 GHz grade (909 ps)
+set clock_period 909
+set scan_enable 0
+source [file join [file dirname [info script]] fading.sdc]

@@ -66,11 +66,12 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ fake*"] {
 }
 set sinks [lsort -unique $sinks]
 
-# Latency of a clock pin's rising edge, late, at one corner (ps)
+# Latency of a clock pin's rising edge at one corner (ps): the late one,
+# and the middle of early and late (the arrival that the budgets count)
 proc latency {pin corner} {
     with_output_to_variable report [list report_arrival -scene $corner -digits 3 $pin]
-    if {[regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $report -> late]} {
-        return $late
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
+        return [list $late [expr {($early + $late) / 2.0}]]
     }
     return ""
 }
@@ -85,6 +86,7 @@ say $report "Flat timing of $::env(FLAT_TOP), mode $mode, [llength $sinks] clock
 say $report "Drivers without parasitics: $unannotated (ties and constants)"
 say $report [format "%-6s %-6s %9s %11s %9s %11s %9s %9s" mode corner setup "setup TNS" hold "hold TNS" insertion skew]
 set faults {}
+set arrival_lines {}
 foreach corner $corners {
     set setup [worst_slack -max -scene $corner]
     set setup_tns [total_negative_slack -max -scene $corner]
@@ -92,14 +94,28 @@ foreach corner $corners {
     set hold_tns [total_negative_slack -min -scene $corner]
     set latencies {}
     set untimed 0
+    set groups [dict create]
     foreach pin $sinks {
         set value [latency $pin $corner]
         if {$value eq ""} {
             incr untimed
         } else {
-            lappend latencies $value
+            lassign $value late middle
+            lappend latencies $late
+            set name [get_full_name $pin]
+            set group [expr {[regexp {^(u_engine_\d|u_fading)/} $name -> level] ? $level : "top"}]
+            dict lappend groups $group $middle
         }
     }
+    set means {}
+    dict for {group values} $groups {
+        dict set means $group [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    }
+    set partitions [lmap group [lsort [dict keys $means]] { if {$group eq "top"} continue; dict get $means $group }]
+    set partition_mean [expr {[tcl::mathop::+ {*}$partitions] / double([llength $partitions])}]
+    lappend arrival_lines [format "  %s: mean register arrival (middle of early and late) %s; top %.1f ps, the partitions' mean %.1f ps, top less partitions %.1f ps" \
+        $corner [join [lmap group [lsort [dict keys $means]] { format "%s %.1f" $group [dict get $means $group] }] ", "] \
+        [dict get $means top] $partition_mean [expr {[dict get $means top] - $partition_mean}]]
     set insertion [tcl::mathfunc::max {*}$latencies]
     set skew [expr {$insertion - [tcl::mathfunc::min {*}$latencies]}]
     say $report [format "%-6s %-6s %9.1f %11.1f %9.1f %11.1f %9.1f %9.1f" $mode $corner \
@@ -120,6 +136,9 @@ foreach corner $corners {
         lappend faults [format "hold %.1f ps at %s" $hold $corner]
     }
 }
+foreach line $arrival_lines {
+    say $report $line
+}
 say $report ""
 
 # Worst paths
@@ -128,6 +147,22 @@ foreach corner $corners {
     report_checks -scene $corner -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 > $::env(FLAT_REPORT).$corner.min
 }
 close $report
+
+# Every setup endpoint at the slow corner under FLAT_ENDPOINT_SLACK (ps),
+# with its worst path's startpoint, for the sorting of paths by class
+if {[info exists ::env(FLAT_ENDPOINTS)]} {
+    set limit [expr {[info exists ::env(FLAT_ENDPOINT_SLACK)] ? $::env(FLAT_ENDPOINT_SLACK) : 0}]
+    set paths [find_timing_paths -scene slow -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $limit]
+    set listing [open $::env(FLAT_ENDPOINTS) w]
+    puts $listing "# setup endpoints of mode $mode at the slow corner under $limit ps: slack (ps), startpoint, endpoint"
+    foreach path $paths {
+        puts $listing [format "%.1f %s %s" [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+    close $listing
+    puts "Endpoints under $limit ps: [llength $paths]"
+}
 
 if {[llength $faults]} {
     error "flat timing in mode $mode: [join $faults {, }]"

@@ -127,9 +127,13 @@ FLAT_DIR ?= build/slice/flat
 FLAT_INSERTION_LIMIT := 600
 FLAT_SKEW_LIMIT := 100
 
+# Modes: the specification's functional and shift modes, and the 1.1 GHz
+# grade's functional mode (func_1100)
+FLAT_MODES ?= func shift func_1100
+
 flat-slice:
 	mkdir -p $(FLAT_DIR)
-	for mode in func shift; do \
+	for mode in $(FLAT_MODES); do \
 		FLAT_MODE=$$mode FLAT_TOP=convolver_slice FLAT_SDC=$(FLAT_SDC_DIR)/slice_$$mode.sdc \
 		FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
 		FLAT_GATES_FREE=$$([ $$mode = shift ] && echo 1 || echo 0) \
@@ -138,7 +142,7 @@ flat-slice:
 			$(foreach index,0 1 2 3,u_engine_$(index) $(call flat_results,engine)/6_final.spef) \
 			u_fading $(call flat_results,fading)/6_final.spef" \
 		FLAT_LIBS_slow="$(call flat_cell_libs,SS)" FLAT_LIBS_fast="$(call flat_cell_libs,FF)" \
-		FLAT_REPORT=$(FLAT_DIR)/$$mode.rpt \
+		FLAT_REPORT=$(FLAT_DIR)/$$mode.rpt $(if $(FLAT_ENDPOINTS),FLAT_ENDPOINTS=$(FLAT_DIR)/$$mode.endpoints FLAT_ENDPOINT_SLACK=$(FLAT_ENDPOINTS)) \
 		sta -no_splash -threads $(SLICE_THREADS) -exit flow/scripts/slice_flat_timing.tcl \
 			> $(FLAT_DIR)/$$mode.log 2>&1 || { tail -3 $(FLAT_DIR)/$$mode.log; exit 1; }; \
 		cat $(FLAT_DIR)/$$mode.rpt; \

@@ -1,8 +1,10 @@
 # Tap engine constraints (ps, fF)
 
-# The mode files set clock_period and scan_enable, and the layout flow reads this file alone
+# The mode files set clock_period and scan_enable, and synthesis and the
+# layout flow read this file alone. They build for the 1.1 GHz grade
+# (909 ps); the 1.0 GHz grade's mode files time the same layout at 1000 ps.
 if {![info exists clock_period]} {
-    set clock_period 1000
+    set clock_period 909
 }
 
 # Clock

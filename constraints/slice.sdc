@@ -1,10 +1,12 @@
 # Convolver slice constraints (ps, fF)
 #
-# The layout flow reads this file as it stands. The mode files set
-# clock_period and scan_enable, then source it.
+# Synthesis and the layout flow read this file as it stands, and build for
+# the 1.1 GHz grade (909 ps). The mode files set clock_period (1000 ps for
+# the specification's grade, 909 ps for the 1.1 GHz grade) and
+# scan_enable, then source it.
 
 if {![info exists clock_period]} {
-    set clock_period 1000
+    set clock_period 909
 }
 
 # Clock

@@ -47,9 +47,11 @@ export PLACE_DENSITY = 0.60
 # (run record Routing overflow)
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.90
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
-# Slew is repaired to 90% of the limit on estimated wires, since the routed
-# write-mask nets (32 bank pins each) came out up to 3% over it
-export SLEW_MARGIN = 10
+# Slew is repaired to 80% of the limit on estimated wires: the routed
+# write-mask nets (32 bank pins each) came out up to 3% over the limit at
+# a margin of 0, and at 909 ps one net driving the masks of two banks (64
+# pins) came out 5% over it at a margin of 10 (runs record Speed grade)
+export SLEW_MARGIN = 20
 
 # Clock tree: timing is repaired behind the tree, once the port budgets can
 # count from its mean arrival

@@ -68,15 +68,6 @@ set_output_delay {*}$outside -min 0 $converter_outputs
 set scan_max [expr {0.3 * $clock_period}]
 set_input_delay {*}$outside -max $scan_max [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
-if {![info exists scan_enable]} {
-    # The layout flow alone holds the scan inputs 15 ps earlier, so that
-    # its hold repair leaves room on the paths from the scan pins straight
-    # into the partitions' chains: on release 1.3's first layout the flow
-    # read their hold 10 to 13 ps better than sign-off, whose extraction
-    # gave the H-tree's trunk about 6 ps more, and sign-off failed one by
-    # 6.5 ps (runs record Compact outline)
-    set_input_delay {*}$outside -min -15 [get_ports {scan_in[*]}]
-}
 set_output_delay {*}$outside -max $scan_max [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 

@@ -75,5 +75,17 @@ export HOLD_SLACK_MARGIN = 10
 export TAP_SPREAD_LIMIT = 15
 
 # Final layout: the partitions' own GDS are merged into the slice's
+# Repair behind detailed routing, on the routed wires as sign-off extracts
+# them, so that hold on the links into the partitions is repaired as
+# sign-off reads it (at the global route the flow read those links 25 ps
+# better on the mean; runs record Speed grade). The tools' make include
+# names the hook.
+ifeq ($(ROUTED_REPAIR_TCL),)
+$(error ROUTED_REPAIR_TCL is not set: run the flow through the project's make)
+endif
+export POST_DETAIL_ROUTE_TCL = $(ROUTED_REPAIR_TCL)
+export ROUTED_REPAIR_SDC := $(SDC_FILE)
+export ROUTED_HOLD_MARGIN = 5
+
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/slice_final.tcl
 export ADDITIONAL_GDS = $(foreach level,engine fading,$(PROJECT_DIR)/build/$(level)/results/asap7/$(level)/base/6_final.gds)

@@ -68,13 +68,13 @@ proc clock_arrival {pin scene} {
     expr {($early + $late) / 2}
 }
 
-# A partition's registers are later than its clock pin by the insertion
-# delay that its view gives: the middle of min_clock_tree_path and
-# max_clock_tree_path (rising), tables over the slew at the pin (ps)
-proc view_insertion {design corner slew} {
-    set file [open $::env(PARTITION_VIEWS)/${design}_$corner.lib]
-    set text [read $file]
-    close $file
+# A partition's registers are later than its clock pin by their mean
+# clock arrival behind the pin, measured on the partition's own layout at
+# an edge of no slew (DESIGN_CORNER.insertion beside the views), plus what
+# the view's clock tree path gains from there to the slew at the pin (the
+# middle of min_clock_tree_path and max_clock_tree_path, rising, tables
+# over the slew) (ps)
+proc view_table_insertion {text design corner slew} {
     set ends {}
     foreach side {min max} {
         set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)} $side]
@@ -94,6 +94,23 @@ proc view_insertion {design corner slew} {
         lappend ends [expr {$at_low + ($at_high - $at_low) * ($slew - $low) / ($high - $low)}]
     }
     expr {([lindex $ends 0] + [lindex $ends 1]) / 2}
+}
+
+proc view_insertion {design corner slew} {
+    set file [open $::env(PARTITION_VIEWS)/${design}_$corner.lib]
+    set text [read $file]
+    close $file
+    set measured_file $::env(PARTITION_VIEWS)/${design}_$corner.insertion
+    if {![file exists $measured_file]} {
+        error "no measured register arrival of $design at $corner ($measured_file)"
+    }
+    set file [open $measured_file]
+    lassign [read $file] measured_corner measured
+    close $file
+    if {$measured_corner ne $corner || ![string is double -strict $measured]} {
+        error "$measured_file does not hold the $corner corner's arrival"
+    }
+    expr {$measured + [view_table_insertion $text $design $corner $slew] - [view_table_insertion $text $design $corner 0]}
 }
 
 # Mean register arrival of a partition at one corner: its clock pin and

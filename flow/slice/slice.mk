@@ -12,7 +12,9 @@ partition_design.fading := fading_generator
 view_results = $(SLICE_VIEWS)/$(1)/results/asap7/$(1)/base
 
 # Partition views, one corner a session, from an SDC without the driving
-# cells (a view would else count the clock port's driver into every arc).
+# cells (a view would else count the clock port's driver into every arc),
+# and the mean clock arrival of each partition's registers behind its clock
+# pin at each corner, which the top's clock balance reads.
 # The partitions' flow knows the slow and fast corners; the typical one is
 # named here.
 $(SLICE_VIEWS)/%.stamp: $$(call results,$$*)/$(PARTITION_STAGE).odb
@@ -29,6 +31,12 @@ $(SLICE_VIEWS)/%.stamp: $$(call results,$$*)/$(PARTITION_STAGE).odb
 			CORNERS=$$corner ABSTRACT_SOURCE=$(PARTITION_STAGE) do-generate_abstract \
 			> $(SLICE_VIEWS)/$*_$$corner.log 2>&1 || { tail -20 $(SLICE_VIEWS)/$*_$$corner.log; exit 1; }; \
 		cp $(call view_results,$*)/$(partition_design.$*)_$$corner.lib $(SLICE_VIEWS)/; \
+		$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk \
+			WORK_HOME=$(CURDIR)/$(SLICE_VIEWS)/$* $(ORFS_TOOLS) NUM_CORES=$(SLICE_THREADS) \
+			'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(MACRO_LIBS)' \
+			CORNERS=$$corner ABSTRACT_SOURCE=$(PARTITION_STAGE) RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_insertion.tcl \
+			RUN_LOG_NAME_STEM=insertion_$$corner INSERTION_FILE=$(CURDIR)/$(SLICE_VIEWS)/$(partition_design.$*)_$$corner.insertion run \
+			> $(SLICE_VIEWS)/$*_insertion_$$corner.log 2>&1 || { tail -20 $(SLICE_VIEWS)/$*_insertion_$$corner.log; exit 1; }; \
 	done
 	cp $(call view_results,$*)/$(partition_design.$*).lef $(SLICE_VIEWS)/
 	echo "$(PARTITION_STAGE)" > $@

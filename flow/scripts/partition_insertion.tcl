@@ -1,0 +1,34 @@
+# Mean clock arrival of a partition's registers behind its clock pin, at
+# the one corner that the session loads (CORNERS), from the partition's
+# own layout and parasitics (ABSTRACT_SOURCE), with an ideal edge of no
+# slew at the pin. The top's balance counts a partition's registers at
+# this mean rather than at the middle of its view's shortest and longest
+# clock path, which on release 1.4's first layout put the partitions'
+# registers 9.5 ps late (runs record Speed grade).
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ABSTRACT_SOURCE).odb $::env(ABSTRACT_SOURCE).sdc
+set corner [lindex $::env(CORNERS) 0]
+set spef $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).spef
+if {![file exists $spef]} {
+    error "partition insertion: no parasitics $spef"
+}
+read_spef $spef
+set_propagated_clock [all_clocks]
+set_input_transition 0 [get_ports clk]
+
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+    with_output_to_variable report [list report_arrival -digits 3 $pin]
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
+        lappend arrivals [expr {($early + $late) / 2.0}]
+    }
+}
+if {![llength $arrivals]} {
+    error "partition insertion: no register with a rising clock"
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+set file [open $::env(INSERTION_FILE) w]
+puts $file [format "%s %.3f %d" $corner $mean [llength $arrivals]]
+close $file
+puts [format "Partition insertion at %s: %.1f ps, mean of %d registers" $corner $mean [llength $arrivals]]

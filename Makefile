@@ -13,11 +13,15 @@ FLOW_STEPS := floorplan place gpl cts grt route finish
 
 include tools/tools.mk
 
-# Layout flow of a level
+# Layout flow of a level. The flow's GDS merge depends on a phony check
+# of its own (check-klayout), which would merge the GDS again at every
+# finish and give the file new time stamps; taken as done, the merge runs
+# only when the final layout is newer, which the content stamps below
+# allow only when the flow's inputs changed.
 results = build/$(1)/results/asap7/$(1)/base
 flow = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/build/$(1) $(ORFS_TOOLS) \
-	-o $(CURDIR)/$(call results,$(1))/1_2_yosys.v -o $(CURDIR)/$(call results,$(1))/1_2_yosys.sdc
+	-o $(CURDIR)/$(call results,$(1))/1_2_yosys.v -o $(CURDIR)/$(call results,$(1))/1_2_yosys.sdc -o check-klayout
 
 # Content stamps: the hash file is rewritten only when the content of its
 # inputs changes, so a fresh checkout or a copied build folder redoes nothing
@@ -25,9 +29,15 @@ flow = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config
 FORCE:
 content_stamp = mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new && { cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); }
 
-# A new netlist restarts the flow
+# A level's flow settings: its configuration, the common one, the hook
+# scripts that they name and the scripts that those hooks source
+flow_hooks = $(wildcard $(addprefix flow/,$(shell grep -ho 'scripts/[a-z_]*\.tcl' flow/$(1)/config.mk flow/common.mk | sort -u)))
+flow_inputs = flow/$(1)/config.mk flow/common.mk $(call flow_hooks,$(1)) $(filter-out tools/synth.tcl,$(wildcard tools/*.tcl)) \
+	$(addprefix flow/scripts/,$(shell cat $(call flow_hooks,$(1)) | grep -o '\[info script\]\] [a-z_]*\.tcl' | cut -d' ' -f3 | sort -u))
+
+# A new netlist, constraints or flow setting restarts the flow
 build/hash/netlist-%.sha: build/synth/%/netlist.stamp FORCE
-	@$(call content_stamp,$@,build/synth/$*/$*.v constraints/$*.sdc)
+	@$(call content_stamp,$@,build/synth/$*/$*.v constraints/$*.sdc $(call flow_inputs,$*))
 
 build/%/flow.stamp: build/hash/netlist-%.sha
 	rm -rf build/$*/results build/$*/logs build/$*/reports build/$*/objects

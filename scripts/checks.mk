@@ -69,13 +69,17 @@ check-reset-x:
 		status=$$?; grep -E "^edge|^FIGURE|^RESET X" $(CHECKS)/reset/reset.log; \
 		grep -q "^RESET X PASS" $(CHECKS)/reset/reset.log && [ $$status -eq 0 ]
 
-# Idle against workload power of the standard cells at TT, in the test plan's windows
+# Idle against workload power of the standard cells at TT, in the test plan's
+# windows. POWER_PERIOD_NS runs the bench at another clock period, with the
+# windows scaled to the same cycles (check-power-1100: the 1.1 GHz grade).
 POWER := $(CHECKS)/power
-POWER_ARGS.idle := +test=idle +from_ns=1192 +to_ns=4644
-POWER_ARGS.workload := +test=workload +from_ns=1610 +to_ns=10022
+POWER_PERIOD_NS ?= 1.0
+power_ns = $(shell python3 -c 'print(f"{$(1) * $(POWER_PERIOD_NS):.3f}")')
+POWER_ARGS.idle = +test=idle +from_ns=$(call power_ns,1192) +to_ns=$(call power_ns,4644) +period_ns=$(POWER_PERIOD_NS)
+POWER_ARGS.workload = +test=workload +from_ns=$(call power_ns,1610) +to_ns=$(call power_ns,10022) +period_ns=$(POWER_PERIOD_NS)
 # Parked with input 0 stopped: from 100 idle input cycles into the parking
 # run's stop to its next beat
-POWER_ARGS.parked := +test=parking +quiet_cycles=100
+POWER_ARGS.parked = +test=parking +quiet_cycles=100 +period_ns=$(POWER_PERIOD_NS)
 POWER_RUNS := idle parked workload
 power_netlists := $(foreach level,$(CHECK_LEVELS),$(CURDIR)/$(CHECKS)/$(level)/layout.v)
 power_spefs := top $(CURDIR)/$(CHECKS)/slice/layout.spef u_fading $(CURDIR)/$(CHECKS)/fading/layout.spef \
@@ -94,11 +98,16 @@ check-power: $(addprefix checks-layout-,$(CHECK_LEVELS))
 		grep "^POWER WINDOW" $(POWER)/$(run).log || exit 1;)
 	$(call check_flow,slice) CORNERS=typical TYPICAL_LIB_FILES=$(power_libs) run \
 		RUN_SCRIPT=$(CURDIR)/scripts/power_window.tcl RUN_LOG_NAME_STEM=power POWER_REPORTS=$(CURDIR)/$(POWER) \
+		POWER_PERIOD_NS=$(POWER_PERIOD_NS) \
 		'POWER_NETLISTS=$(power_netlists)' 'POWER_SPEFS=$(power_spefs)' \
 		'POWER_RUNS=$(foreach run,$(POWER_RUNS),$(run) $(CURDIR)/$(POWER)/$(run).vcd)' \
 		> $(POWER)/power.log 2>&1 || { tail -5 $(POWER)/power.log; exit 1; }
 	rm -f $(POWER)/*.vcd
 	python3 scripts/idle_power.py $(POWER) $(if $(filter-out 3,$(words $(final_stages))),--estimate)
+
+.PHONY: check-power-1100
+check-power-1100:
+	$(checks_make) check-power POWER_PERIOD_NS=0.909 POWER=$(CHECKS)/power_1100
 
 # SLVT share, utilization and the channels between partitions
 .PHONY: check-slvt check-floorplans
@@ -125,8 +134,8 @@ check-hold-share:
 	$(checks_make) hold-share-slice HOLD_STAGE=6_final
 
 # Every check, each to its own log, and a summary
-OWN_CHECKS := check-scan-engine check-scan-fading check-scan-slice check-reset-x check-power check-slvt check-floorplans \
-	check-flat check-taps check-hold-share
+OWN_CHECKS := check-scan-engine check-scan-fading check-scan-slice check-reset-x check-power check-power-1100 check-slvt check-floorplans \
+	check-flat check-taps check-hold-share check-bumps
 SUMMARY := $(CHECKS)/summary.txt
 run_step = { $(2) > $(CHECKS)/logs/$(1).log 2>&1 && echo "pass  $(1)" || echo "FAIL  $(1)   ($(CHECKS)/logs/$(1).log)"; } | tee -a $(SUMMARY)
 
@@ -167,11 +176,14 @@ checks-faults: $(addprefix checks-layout-,$(CHECK_LEVELS))
 	@$(call expect_failure,bumps_moved,python3 scripts/bump_sources.py build/slice/final.def --check $(CHECKS)/faults/slice_bumps.toml,is not the table)
 	@$(call expect_failure,taps_slow_bar,$(checks_make) taps-slice TAP_STAGE=6_final TAP_FAULT=htree_east,spread)
 
-# Every level to GDS, sign-off of each, then our own checks. Each run goes
-# to build/signoff/LEVEL, where the slice's run finds the partitions' own
-# runs and their power.
+# Every level to GDS, sign-off of each configuration, then our own checks.
+# Each run goes to build/signoff/CONFIG, where each slice configuration
+# finds its own grade's partition runs and their power. Order: the 1.0 GHz
+# grade's engine, then the 1.1 GHz grade's, the same for the fading
+# partition, then the slice of each grade, each after both of its grade's
+# partitions.
 SIGNOFF_LAYOUT_TARGETS ?= finish-engine finish-fading views-slice final-slice
-SIGNOFF_CONFIGS := engine fading slice
+SIGNOFF_CONFIGS := engine engine_1100 fading fading_1100 slice slice_1100
 SIGNOFF_THREADS := 6
 
 # A level's whole run; only SIGNOFF PASS passes the step

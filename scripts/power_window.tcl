@@ -7,9 +7,10 @@ foreach netlist $::env(POWER_NETLISTS) {
 }
 link_design -hier convolver_slice
 
-# A clock with no source pin. A real one would make the timer take every
-# clock pin as toggling at its period, so stopped clocks would still count.
-create_clock -name activity -period 1000
+# A clock with no source pin, at the bench's period (POWER_PERIOD_NS). A
+# real one would make the timer take every clock pin as toggling at its
+# period, so stopped clocks would still count.
+create_clock -name activity -period [expr {1000.0 * $::env(POWER_PERIOD_NS)}]
 
 # Parasitics of each level, at its instances (POWER_SPEFS: INSTANCE FILE ..., top for the slice)
 foreach {instance spef} $::env(POWER_SPEFS) {

@@ -4,7 +4,10 @@ HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
 HANDOFF_THREADS := 4
 HANDOFF_LEVELS := engine fading slice
-HANDOFF_MODES := func shift
+# Modes: the specification's functional and shift modes, and the 1.1 GHz
+# grade's functional mode (func_1100), whose budgets SDC stands beside the
+# 1.0 GHz one
+HANDOFF_MODES := func shift func_1100
 HANDOFF_CORNERS := slow fast
 corner_label.slow := ss
 corner_label.fast := ff
@@ -59,7 +62,7 @@ $(HANDOFF_WORK)/slice/views.stamp: $(call results,slice)/6_final.odb $(HANDOFF_W
 # resolved to numbers, each checked in a second session against the
 # budgets as written (a partition's link budgets also go into a file of
 # their own)
-$(HANDOFF_WORK)/%/sdc.stamp: $$(call results,$$*)/6_final.odb $(HANDOFF_WORK)/%/layout.stamp constraints/%.sdc constraints/%_func.sdc constraints/%_shift.sdc
+$(HANDOFF_WORK)/%/sdc.stamp: $$(call results,$$*)/6_final.odb $(HANDOFF_WORK)/%/layout.stamp constraints/%.sdc constraints/%_func.sdc constraints/%_shift.sdc constraints/%_func_1100.sdc
 	for mode in $(HANDOFF_MODES); do \
 		for corner in $(HANDOFF_CORNERS); do \
 			case $$corner in slow) label=ss;; fast) label=ff;; esac; \
@@ -117,16 +120,18 @@ clock-excerpt:
 
 # Flat slack of each link between the partitions and the top, in
 # functional mode at both corners, from the same files as make flat-slice
+# (LINK_MODE=func_1100: the 1.1 GHz grade's functional mode)
+LINK_MODE ?= func
 .PHONY: link-slack
 link-slack:
 	mkdir -p build/slice/flat
-	FLAT_TOP=convolver_slice FLAT_SDC=constraints/slice_func.sdc \
+	FLAT_TOP=convolver_slice FLAT_SDC=constraints/slice_$(LINK_MODE).sdc \
 	FLAT_NETLISTS="$(foreach level,slice engine fading,$(call flat_results,$(level))/6_final.v)" \
 	FLAT_PARASITICS=". $(call flat_results,slice)/6_final.spef \
 		$(foreach index,0 1 2 3,u_engine_$(index) $(call flat_results,engine)/6_final.spef) \
 		u_fading $(call flat_results,fading)/6_final.spef" \
 	FLAT_LIBS_slow="$(call flat_cell_libs,SS)" FLAT_LIBS_fast="$(call flat_cell_libs,FF)" \
-	LINK_REPORT=build/slice/flat/links.rpt \
+	LINK_REPORT=build/slice/flat/links_$(LINK_MODE).rpt \
 	sta -no_splash -threads $(HANDOFF_THREADS) -exit flow/scripts/link_slack.tcl \
-		> build/slice/flat/links.log 2>&1 || { tail -3 build/slice/flat/links.log; exit 1; }
-	cat build/slice/flat/links.rpt
+		> build/slice/flat/links_$(LINK_MODE).log 2>&1 || { tail -3 build/slice/flat/links_$(LINK_MODE).log; exit 1; }
+	cat build/slice/flat/links_$(LINK_MODE).rpt

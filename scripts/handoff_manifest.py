@@ -44,7 +44,7 @@ def describe(level, name):
         if level == "slice":
             return "Liberty", corner, f"make handoff, {stamp(work / 'views.stamp')}"
         return "Liberty", corner, f"make views-slice, {stamp(pathlib.Path('build/slice/views') / (level + '.stamp'))}"
-    match = re.fullmatch(r"(budgets\.)?(func|shift)\.(ss|ff)\.sdc", rest)
+    match = re.fullmatch(r"(budgets\.)?(func_1100|func|shift)\.(ss|ff)\.sdc", rest)
     if match:
         view = "port budgets SDC" if match.group(1) else "SDC, stand-alone"
         return view, f"{match.group(2)}, {CORNERS[match.group(3)]}", f"make handoff, {stamp(work / 'sdc.stamp')}"

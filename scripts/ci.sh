@@ -69,6 +69,19 @@ step early_fading early fading make early-fading CHECK_STAGE=3_place
 step synth_slice make synth-slice PARTITION_STAGE=3_place
 step early_slice early slice signoff run signoff/slice.toml --early build/synth/slice/slice.v
 
+# The 1.1 GHz grade: every configuration reads, and the grade's early check
+# on the placed engine and the slice's netlist
+validate_all() {
+    local config
+    for config in signoff/engine.toml signoff/fading.toml signoff/slice.toml \
+        signoff/engine_1100.toml signoff/fading_1100.toml signoff/slice_1100.toml; do
+        signoff validate "$config" || return 1
+    done
+}
+step validate_configurations validate_all
+step early_engine_1100 early engine_1100 signoff run signoff/engine_1100.toml --early build/engine/results/asap7/engine/base/3_place.def
+step early_slice_1100 early slice_1100 signoff run signoff/slice_1100.toml --early build/synth/slice/slice.v
+
 echo
 for name in "${failures[@]}"; do
     echo "failed: $name"

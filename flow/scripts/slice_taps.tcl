@@ -59,7 +59,7 @@ proc say {channel text} {
 }
 
 say $report "Clock taps of $::env(TAP_STAGE), parasitics $parasitics, arrivals in ps"
-say $report "(middle of early and late; registers: the pin plus its view's insertion)"
+say $report "(middle of early and late; registers: the pin plus the partition's measured register arrival behind it)"
 say $report ""
 say $report [format "%-12s %-24s %-18s %9s %9s %9s %9s" partition gate view "SS tap" "SS regs" "FF tap" "FF regs"]
 foreach row $rows {

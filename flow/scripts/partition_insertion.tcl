@@ -9,11 +9,17 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ABSTRACT_SOURCE).odb $::env(ABSTRACT_SOURCE).sdc
 set corner [lindex $::env(CORNERS) 0]
+# A routed stage's extracted parasitics; a placed stage (CI's early views)
+# has none, and is timed on the placement's estimate, as its views are
 set spef $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).spef
-if {![file exists $spef]} {
-    error "partition insertion: no parasitics $spef"
+if {[file exists $spef]} {
+    read_spef $spef
+} elseif {[string match {[56]_*} $::env(ABSTRACT_SOURCE)]} {
+    error "partition insertion: no parasitics $spef for the routed stage $::env(ABSTRACT_SOURCE)"
+} else {
+    estimate_parasitics -placement
+    puts "Partition insertion: no extracted parasitics at $::env(ABSTRACT_SOURCE), placement estimate"
 }
-read_spef $spef
 set_propagated_clock [all_clocks]
 set_input_transition 0 [get_ports clk]
 

@@ -114,7 +114,8 @@ proc view_insertion {design corner slew} {
 }
 
 # Mean register arrival of a partition at one corner: its clock pin and
-# its view's insertion at that pin's slew
+# its registers' measured arrival behind it (view_insertion) at that
+# pin's slew
 proc partition_arrival {pin design scene} {
     set slew [get_property $pin slew_max_rise]
     expr {[clock_arrival $pin $scene] + [view_insertion $design $scene $slew]}

@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
 }
 
 # The partitions' mean register arrival is each one's clock pin plus its
-# view's insertion, averaged over the five partitions
+# registers' measured arrival behind it, averaged over the five partitions
 proc top_lateness {} {
     global top_registers partition_pins
     set partitions [lmap entry $partition_pins { partition_arrival {*}$entry slow }]

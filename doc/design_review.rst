@@ -9,8 +9,9 @@ Runs). Rows R1 to R8 come from the first review, rows S1 to S6 from a
 second review of the plan, rows D1 to D4 from our own reading while
 writing the specification, rows P1 to P3 from a read of release 1.1
 (commit 74a32cc) at limits, errors and mode changes, with short bench runs,
-and rows C1 to C5 from the review of release 1.3's compact outline, before
-its layout work started.
+rows C1 to C5 from the review of release 1.3's compact outline, before
+its layout work started, and rows G1 to G5 from the review of release
+1.4's speed grade (1.1 GHz), before its work started.
 
 .. list-table::
    :header-rows: 1
@@ -311,3 +312,72 @@ its layout work started.
        ``check-fading-strip``, where the turned table passes with 16.5 um
        of room and fails at 0.0 um once turned to face the core's south
        edge.
+   * - G1
+     - The engine's need is understated. The flat worst path at 909 ps is
+       the engine's own class (``coefficients[1]`` to ``product[0][24]``
+       in an engine) and reads 5.6 ps worse flat than in the engine's own
+       run, so an engine closed at +0 to +5 ps leaves flat timing at about
+       -1 to -6 ps. Launch and capture share the engine's tree, so work on
+       the H-tree or the flat skew buys nothing on that path.
+     - high
+     - The engine's own target at 909 ps is at least +6 ps; tree work is
+       credited only with what it removes from the skew that a path's own
+       launch and capture see.
+     - Engine sign-off at 909 ps: +33.5 ps (``engine_1100``); flat timing
+       at 909 ps: +20.2 ps at SS, the engine's classes at +29.9 and
+       +30.8 ps (runs record Speed grade).
+   * - G2
+     - The top is synthesized and laid out again on the new engine views.
+       On such a rebuild in release 1.2 its worst path fell to +34.7 ps:
+       the crossbar's slot sum into an output accumulator, 887 ps of
+       mostly full adders, about -56 ps at 909 ps. Repair cannot turn a
+       ripple adder into a fast one.
+     - high
+     - The crossbar's slot sums and accumulators are a path class of
+       their own; the slice is synthesized at 909 ps with its derate
+       margin derived again, and the rebuilt top is timed on the new
+       engine views before the engine work is frozen.
+     - Synthesis of the slice at 909 ps (estimate met with 9 ps, late
+       derate 1.30 kept); the rebuilt top at +86.2 ps on the new views
+       (``slice_1100``) and no crossbar endpoint among the 123 flat ones
+       under +40 ps (runs record Speed grade).
+   * - G3
+     - Power, drop and idle share are never measured at 1.1 GHz: the
+       grade's configurations reuse the design files' 1.0 ns clock, so the
+       power workload runs at 1 ns and sign-off's power check fails its
+       clock; the idle check's windows are fixed in ns for a 1 ns clock.
+     - high
+     - Each grade configuration has a ``[power] workload`` that runs the
+       bench at 0.909 ns; the design files stay at 1.0 ns; the idle check
+       runs at 0.909 ns with its windows scaled to the same cycles
+       (``make check-power-1100``).
+     - Sign-off ``power`` and ``ir`` of each grade configuration (engine
+       38.69 mW, workload of 9,171 ns, 10,079 cycles); idle check at
+       0.909 ns: 5.8% running, 4.6% parked (runs record Speed grade).
+   * - G4
+     - With two grades on one GDS the slice's levels check and its
+       partitions' power take the newest complete partition report on
+       that GDS, so ``slice`` can read ``engine_1100``'s verdict and
+       ``slice_1100`` can count each engine at its 1.0 GHz power, about
+       9 mW low in all, which understates the top's drop.
+     - high
+     - Each slice configuration names its own grade's partition reports
+       in its ``[[macro]]`` entries; ``make signoff`` runs each grade's
+       partitions before its slice.
+     - The slice's sign-off runs of both grades (levels, power and ir)
+       after all four partition runs on the same GDS (runs record Speed
+       grade).
+   * - G5
+     - The grade's configurations fail for reasons other than timing: the
+       pending row for the slice's mutants does not cover ``slice_1100``;
+       the partitions' port budgets stand in their configurations in
+       absolute ns (0.670), which a 67% share at 909 ps fails; the
+       slice's reset bound is a literal 1,000 ps, 1.1 cycles at 909 ps.
+     - medium
+     - A pending row for ``slice_1100`` with the same reason; the grade
+       configurations include the locked limits directly and state the
+       partitions' budgets for 909 ps (0.609 ns); the reset bound is one
+       functional cycle from the clock period.
+     - ``signoff validate`` of each configuration and one ``--only
+       timing`` run of each grade configuration on release 1.3's layout
+       (runs record Speed grade).

@@ -4,7 +4,8 @@ Woodpecker-CE convolver slice: specification
 The slice convolves two complex input streams with a sparse, slowly fading
 channel and drives two complex output streams. It is one of eight slices of
 the channel emulator chip. Samples are 16-bit I and 16-bit Q, one every four
-cycles of the 1.0 GHz core clock (250 MS/s). Sixteen taps serve the four
+cycles of the 1.0 GHz core clock (250 MS/s), or of the 1.1 GHz clock of
+the faster speed grade (275 MS/s) on the same layout. Sixteen taps serve the four
 links from input 0 or 1 to output 0 or 1. Each tap has an integer delay, a
 polyphase fractional delay, a drift rate and a complex gain that the fading
 partition refreshes every 64 samples. The kit is ASAP7.
@@ -26,6 +27,22 @@ fading partition           ``fading_generator``    ``u_fading``               ``
 
 There is one clock, ``clk``, and two timing modes: ``func`` at 1.0 GHz with
 ``scan_en`` low, and ``shift`` at 100 MHz with ``scan_en`` high.
+
+Speed grades. One layout serves two grades. The specification's grade
+runs ``func`` at 1.0 GHz (sign-off names ``engine``, ``fading``,
+``slice``); the 1.1 GHz grade runs it at 909 ps (written so: 1000/1.1 is
+0.90909 ns), for 275 MS/s at one sample per four cycles (sign-off names
+``engine_1100``, ``fading_1100``, ``slice_1100``). Every other target holds
+at both grades as given here, in picoseconds where it is given in
+picoseconds: 30 ps setup and 10 ps hold uncertainty, 5% OCV, SS for setup
+and FF for hold, 400 ps input and 500 ps output delay at the top's pins,
+insertion at most 600 ps, skew within 100 ps, engine taps within 15 ps, a
+fixed latency of 24 cycles, scan shift at 100 MHz with chains of at most
+500 flops, the utilizations and channels, SLVT at most 25% per level, hold
+buffers under 8%, idle power at most 15% of full load, static drop of 3%
+per rail with 1.5 mW per SRAM, and a die of at most 66,500 um2. The
+partitions' port budgets are shares of the period, stated for each grade
+(port budgets document). Synthesis and the layout flow build for 909 ps.
 
 Function
 --------
@@ -545,4 +562,6 @@ Release 1.2 is release 1.1's layout (commit ``74a32cc``) with one such ECO,
 which keeps every engine's gate open while the fading gate is (review row
 P1); its patch, scripts and sign-off configuration stand at tag ``v1.2``.
 Release 1.3 folds that patch into ``rtl/`` and changes nothing else in the
-RTL; its layout is built anew from it (compact outline).
+RTL; its layout is built anew from it (compact outline). Release 1.4, the
+1.1 GHz grade, changes nothing in the RTL; its netlists and layouts are
+built anew for 909 ps (runs record Speed grade).

@@ -45,6 +45,42 @@ the wire within one link stays short. The gain bus goes from the fading
 partition's north edge to one register in the trunk channel, and from
 there to the four engines' south edges.
 
+The 1.1 GHz grade (909 ps)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions' SDCs give every port 67% of the period outside, so at
+909 ps the outside is 609 ps, the 30 ps of uncertainty stay 30 ps, and
+the partition keeps 270 ps for a port path (29.7% of the period). The
+grade's sign-off configurations hold the partitions to 609 ps
+(``input_ns`` and ``output_ns`` of 0.609 ns). Not every share scales with
+the period: some are cell and tree delays that stay what they are.
+
+=====================================================  =========  =========  ================
+share                                                  1,000 ps   909 ps     held as
+=====================================================  =========  =========  ================
+partition: port to edge register, or register to port  300        270        share (30%)
+top's channel register (clock to output or setup)      150        150        picoseconds
+clock latency between the two sides                    120        120        picoseconds
+wire and repeaters between the pin and the channel     400        339        the rest
+clock uncertainty                                      30         30         picoseconds
+=====================================================  =========  =========  ================
+
+The channel register's own timing and the clock allowance are cells and
+tree, which a shorter period does not speed up, so the wire share takes
+the cut: 339 ps at 909 ps, which still covers the longest links of this
+floorplan (the feeds from the west pocket, about 300 um) with their
+repeaters (the links' slack below). The hold budgets (``-min`` of 10 and
+-20 ps, below) are picoseconds and hold at both grades, and so do the
+top's own port delays, 400 ps in and 500 ps out: the specification gives
+them in picoseconds, and at 909 ps they leave the top 479 and 379 ps
+inside, against 570 and 470 ps at 1,000 ps. The scan ports' 30% share
+scales with the shift period, which both grades keep at 10 ns.
+
+The hand-off gives each partition's budgets for both grades as SDC files
+of their own (``tap_engine.budgets.func.ss.sdc`` and
+``tap_engine.budgets.func_1100.ss.sdc``, and so on; integration
+document).
+
 Hold
 ----
 
@@ -72,37 +108,38 @@ Every link has the same split, so what tells one link from another is how
 much of its cycle is left once both sides are built. ``make link-slack``
 times the whole slice flat, as ``make flat-slice`` does, in functional
 mode, and reports the worst setup and hold slack of the paths through each
-link's partition pins. These figures come from release 1.3's final
-layouts (``make link-slack``).
+link's partition pins; ``make link-slack LINK_MODE=func_1100`` does the
+same at 909 ps. These figures come from release 1.4's final layouts, at
+both grades (hold does not depend on the period, so it is given once).
 
-=============  =================  ====  =============  =========  =========  ========  ========
-link           direction          pins  partition's    setup SS   setup FF   hold SS   hold FF
-                                        share (ps)
-=============  =================  ====  =============  =========  =========  ========  ========
-feed           top to engines     140   300, min 10    +271.8     +641.9     +172.8    +71.4
-configuration  top to engines     172   300, min 10    +337.6     +674.4     +160.1    +63.7
-gain points    top to engines     148   300, min 10    +664.1     +824.4     +65.1     +11.6
-results        engines to top     176   300, min -20   +327.4     +669.1     +130.0    +61.8
-frame marks    top to fading      2     300, min 10    +595.3     +791.9     +149.2    +59.3
-configuration  top to fading      43    300, min 10    +635.7     +812.6     +65.6     +27.9
-gain points    fading to top      37    300, min -20   +151.9     +587.9     +240.2    +107.9
-reset          top to partitions  5     300, min 10    +402.1     +699.7     +60.4     +10.1
-=============  =================  ====  =============  =========  =========  ========  ========
+=============  =================  ====  ==============  =========  =========  =========  =========  ========  ========
+link           direction          pins  partition's     setup SS   setup FF   setup SS   setup FF   hold SS   hold FF
+                                        share (ps)      1.0 GHz    1.0 GHz    1.1 GHz    1.1 GHz
+=============  =================  ====  ==============  =========  =========  =========  =========  ========  ========
+feed           top to engines     140   300 / 270, 10   +270.9     +629.0     +179.9     +538.0     +163.1    +70.8
+configuration  top to engines     172   300 / 270, 10   +273.5     +643.6     +182.5     +552.6     +145.5    +61.2
+gain points    top to engines     148   300 / 270, 10   +641.8     +805.4     +550.8     +714.4     +93.0     +32.0
+results        engines to top     176   300 / 270, -20  +370.3     +684.2     +279.3     +593.2     +133.7    +60.6
+frame marks    top to fading      2     300 / 270, 10   +547.7     +767.3     +456.7     +676.3     +152.4    +63.9
+configuration  top to fading      43    300 / 270, 10   +652.1     +815.0     +561.1     +724.0     +76.3     +34.2
+gain points    fading to top      37    300 / 270, -20  +258.8     +637.4     +167.8     +546.4     +224.2    +99.6
+reset          top to partitions  5     300 / 270, 10   +563.1     +777.0     +472.1     +686.0     +85.2     +29.0
+=============  =================  ====  ==============  =========  =========  =========  =========  ========  ========
 
-The partition's share is its 30% of the period for setup and its hold
-budget (the ``-min`` of the port's delay), and the outside takes the other
-670 ps. Every link closes with room on both sides. The tightest in setup
-are the gain points leaving the fading partition, with about 152 ps at SS
-(177 ps on release 1.2's layout), then the feeds into the engines, whose
-registers now stand in the west pocket, up to about 300 um from the
-engines' west pins (272 ps, against 354 ps from the strips of release
-1.2). The wire share of 400 ps covers those runs. Hold is least on the
-reset into the partitions (+10.1 ps at FF) and on the gain points into the
-engines (+11.6 ps), links between partitions of different insertion that
-the specification (Clock tree) expects to fail hold first; the top's own
-registers come out about 30 ps ahead of the partitions' mean on this
-layout (Clock tree document, Tap arrivals), more than the 20 ps that the
-hold budget assumes, and flat timing still closes hold on every link.
+The partition's share is its part of the period for setup at each grade
+and its hold budget (the ``-min`` of the port's delay); the outside takes
+the other 670 or 609 ps. Every link closes with room on both sides at both
+grades. The tightest in setup are the gain points leaving the fading
+partition, with 167.8 ps at SS and 909 ps, and the feeds into the
+engines, whose registers stand in the west pocket up to about 300 um
+from the engines' west pins (179.9 ps). Hold is least on the reset into
+the partitions (+29.0 ps at FF) and on the gain points into the engines
+(+32.0 ps), the links between partitions of different insertion that the
+specification (Clock tree) expects to fail hold first; on release 1.3's
+layout they had +10.1 and +11.6 ps. The top's own registers come out
+10.7 ps (SS) and 5.9 ps (FF) ahead of the partitions' mean on this layout
+(flat timing; Clock tree document), inside the 20 ps that the hold budget
+assumes (release 1.3: 26.0 and 17.0 ps flat).
 
 Clock latency of each side
 --------------------------

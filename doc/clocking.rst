@@ -18,7 +18,8 @@ The trunk runs straight north from the clock pin, along x = 114.636 um,
 over the fading partition and up the vertical channel between the engine
 columns. It ends in the middle of the horizontal channel between the
 engine rows (y = 170.268 um), where a bar runs west and east (release
-1.3's compact outline; the figures below are from its layout). The south
+1.3's compact outline, whose die release 1.4 keeps; the figures below are
+from release 1.4's layout). The south
 row of engines is mirrored about the x axis, so each column's two clock
 pins stand one above the other, both facing the channel, and one bar end
 under each column serves two engines.
@@ -30,7 +31,7 @@ htree_root      BUFx12f            114.156, 1.080      the trunk (htree_trunk)
 htree_centre    BUFx12f            114.156, 170.100    the bar (htree_bar)
 htree_west      BUFx12f            56.430, 170.100     the gates of u_engine_0 and u_engine_2
 htree_east      BUFx12f            171.828, 170.100    the gates of u_engine_1 and u_engine_3
-htree_fading    BUFx12f            115.128, 49.950     three BUFx2 delay cells, then u_fading's gate
+htree_fading    BUFx12f            115.128, 49.950     four BUFx2 delay cells, then u_fading's gate
 clk_top_head    BUFx12f            116.100, 1.080      the top's own tree (clk_top)
 ==============  =================  ==================  ========================================
 
@@ -58,21 +59,27 @@ The fading tap sits where the trunk crosses the fading partition's north
 edge, nearer the root than the engine taps (about 49 um of trunk against
 about 227 um to the bar's ends), so its clock comes some 50 ps ahead of
 theirs. What must
-match is not the taps but the registers behind them. Each partition's view
-gives the insertion of its own tree (``min_clock_tree_path`` and
-``max_clock_tree_path``, tables over the slew at the pin), and we take the
-middle of the two as that partition's mean register arrival behind its
-pin. At the slow corner the engine's tree is about 198 ps deep and the
-fading partition's about 159 ps, so the fading tap must come about 39 ps
+match is not the taps but the registers behind them. With each
+partition's views the flow measures the mean clock arrival of its
+registers behind its clock pin on the partition's own layout, one corner
+a session, at an edge of no slew (``flow/scripts/partition_insertion.tcl``,
+``build/slice/views/DESIGN_CORNER.insertion``), and adds what the view's
+clock tree path (the middle of ``min_clock_tree_path`` and
+``max_clock_tree_path``, tables over the slew at the pin) gains from there
+to the slew at the pin. Up to release 1.3 the middle of the view's two
+paths stood for the mean itself, which put the partitions' registers
+about 9.5 ps later than flat timing finds them (runs record Speed grade).
+At the slow corner the engine's registers sit 179.8 ps behind its pin and
+the fading partition's 147.7 ps, so the fading tap must come about 32 ps
 after the engine taps.
 
 The script adds BUFx2 delay cells between the fading tap buffer and its
 gate, one at a time, re-timing after each, and keeps the last one only if
-it brings the fading registers nearer the engines'. Three cells were
-needed on release 1.3's layout (four on release 1.2's, whose trunk
-crossed the fading partition 8 um higher). At the fast corner the two trees scale differently (114 and 89 ps),
-so there the fading registers come about 11 ps early, which the flat skew
-below includes.
+it brings the fading registers nearer the engines'. Four cells were
+needed on release 1.4's layout (three on release 1.3's). At the fast
+corner the two trees scale differently (98.6 and 82.2 ps), so there the
+fading registers come about 6 ps early, which the flat skew below
+includes.
 
 The top's own tree
 ------------------
@@ -82,8 +89,9 @@ only below ``clk_top_head`` and leaves the H-tree as scripted. It built
 50 buffers, 42 of them leaves, below ``clk_top_head``. After
 that, ``slice_cts.tcl`` compares the top's mean register arrival with the
 mean over the five partitions of their registers' arrival, and inserts
-BUFx2 delay cells in front of ``clk_top_head`` until the two meet. Five
-cells closed a gap of 138.5 ps to 11.2 ps by the placement estimate. Only
+BUFx2 delay cells in front of ``clk_top_head`` until the two meet. Eight
+cells closed a gap of 197.0 ps to 0.3 ps by the placement estimate
+(release 1.3: five cells, 138.5 to 11.2 ps, on the views' middle). Only
 then are the constraints read again with the tree marked as built, so the
 port budgets count from the tree's mean arrival, and timing and hold are
 repaired.
@@ -92,18 +100,19 @@ This balance is what closes hold on the links between partitions of
 different insertion (gain points, input feeds and the result buses). The
 partitions' port budgets assume both ends of a link within 20 ps of the
 partition's mean, and the top's channel registers are balanced to that
-mean before any hold buffer is added. The repair after the tree and after
-global routing then added 68 hold buffers, 0.46% of the top's cell area
-(``make hold-share-slice``).
+mean before any hold buffer is added. The repair after the tree, after
+global routing and after detailed routing (on the routed wires extracted
+as sign-off extracts them) then added 24 hold buffers,
+0.17% of the top's cell area (``make hold-share-slice``; release 1.3: 68,
+0.47%).
 
-On the routed layout the top's registers came out 34.0 ps ahead of the
-partitions' mean at SS and 28.9 ps at FF (tap report below), more than
-the 20 ps that the port budgets assume for a channel register, since the
-balance is struck on placement estimates. Flat timing, which has the last
-word, meets setup and hold on every link in both modes (below). Sign-off
-first failed one link on it, a scan pin straight into an engine's chain,
-which the layout flow now repairs with room (runs record Compact
-outline).
+On the routed layout flat timing finds the top's registers 10.7 ps
+ahead of the partitions' mean at SS and 5.9 ps at FF, inside the 20 ps
+that the port budgets assume for a channel register (the tap report
+below, on the same measure, 11.8 and 11.1 ps). Release 1.3's tap report
+gave 34.0 and 28.9 ps, and flat timing of its layout 26.0 and 17.0 ps.
+Flat timing, which has the last word, meets setup and hold on every link
+in all three modes (below).
 
 Tap arrivals
 ------------
@@ -111,28 +120,29 @@ Tap arrivals
 ``make taps-slice TAP_STAGE=STAGE`` reports each tap's clock arrival at SS
 and FF (the middle of early and late), the partitions' register arrival
 behind it, and the top's registers, and fails when the four engine taps
-spread over the specification's 15 ps (``TAP_SPREAD_LIMIT``). This is the
-report on release 1.3's final layout, with extracted parasitics (``make
-check-taps``; ``make handoff`` keeps it as
-``build/handoff/slice/convolver_slice.taps.txt``)::
+spread over the specification's 15 ps (``TAP_SPREAD_LIMIT``). A
+partition's registers are its tap plus its measured register arrival
+behind the pin, as the balance counts them. This is the report on release
+1.4's final layout, with extracted parasitics (``make check-taps``; ``make
+handoff`` keeps it as ``build/handoff/slice/convolver_slice.taps.txt``)::
 
     partition      SS tap     SS regs    FF tap     FF regs
-    u_engine_0     169.0      367.3      100.3      217.3
-    u_engine_1     168.7      367.1      100.1      217.1
-    u_engine_2     169.1      367.5      100.3      217.3
-    u_engine_3     168.8      367.2      100.1      217.1
-    u_fading       188.0      360.6      100.7      195.6
+    u_engine_0     172.0      365.3      100.1      207.3
+    u_engine_1     171.4      364.7       99.7      206.8
+    u_engine_2     172.0      365.4      100.1      207.3
+    u_engine_3     171.5      364.9       99.7      206.9
+    u_fading       209.5      368.3      110.9      200.6
 
-    SS: engine taps spread 0.4 ps (limit 15); top registers 319.1 to 342.0 ps, mean 331.9 ps, ...
-    FF: engine taps spread 0.2 ps (limit 15); top registers 169.0 to 197.6 ps, mean 184.0 ps, ...
+    SS: engine taps spread 0.6 ps (limit 15); top registers 346.2 to 362.1 ps, mean 353.9 ps, -11.8 ps from the partitions' mean ...
+    FF: engine taps spread 0.4 ps (limit 15); top registers 187.8 to 200.2 ps, mean 194.7 ps, -11.1 ps from the partitions' mean ...
 
-The four engine taps lie within 0.4 ps of each other at SS and 0.2 ps at
-FF, well inside the 15 ps. The fading tap comes 19.1 ps after the engine
-taps' mean at SS and 0.5 ps after it at FF, since the fading partition's
-own tree is shorter than the engine's, and its registers (360.6 and
-195.6 ps) lie 6.7 ps ahead of the engines' at SS and 21.6 ps at FF. The
-top's own registers arrive 34.0 ps (SS) and 28.9 ps (FF) ahead of the
-partitions' mean.
+The four engine taps lie within 0.6 ps of each other at SS and 0.4 ps at
+FF, well inside the 15 ps. The fading tap comes 37.8 ps after the engine
+taps' mean at SS and 11.0 ps after it at FF, since the fading partition's
+own tree is shorter than the engine's, and its registers lie 3.2 ps after
+the engines' at SS and 6.5 ps ahead at FF by this measure. The top's own
+registers arrive 11.8 ps (SS) and 11.1 ps (FF) ahead of the partitions'
+mean; flat timing, which sees every register, gives 10.7 and 5.9 ps.
 ``make clock-excerpt`` prints these figures again from a new hand-off.
 
 ``make taps-fault-slice`` checks the report itself. It turns the east bar
@@ -153,30 +163,35 @@ mode constraints and the SRAMs' 10% derate, and reports slack, insertion
 and skew over the clock pins of all 13,756 registers and SRAMs. It fails
 on negative slack and on a missing file. The kit has one set of
 extraction rules, so one parasitics file per level serves both corners.
-The figures below are from release 1.3's final layouts (``make
-check-flat``).
+The figures below are from release 1.4's final layouts (``make
+check-flat``), in the specification's two modes and in the 1.1 GHz
+grade's functional mode (``func_1100``, 909 ps).
 
-=====  ======  =========  =========  =========  =========
-mode   corner  setup      hold       insertion  skew
-=====  ======  =========  =========  =========  =========
-func   SS      +30.6      +29.0      411.3      68.3
-func   FF      +319.8     +8.8       236.8      60.9
-shift  SS      +392.8     +29.0      411.3      68.3
-shift  FF      +689.2     +8.8       236.8      60.9
-=====  ======  =========  =========  =========  =========
+=========  ======  =========  =========  =========  =========
+mode       corner  setup      hold       insertion  skew
+=========  ======  =========  =========  =========  =========
+func       SS      +111.2     +25.3      416.7      44.1
+func       FF      +293.7     +7.2       227.1      32.4
+func_1100  SS      +20.2      +25.3      416.7      44.1
+func_1100  FF      +202.7     +7.2       227.1      32.4
+shift      SS      +517.0     +25.3      416.7      44.1
+shift      FF      +716.6     +7.2       227.1      32.4
+=========  ======  =========  =========  =========  =========
 
 Insertion is the latest clock arrival at any of these pins and skew the
 spread of their arrivals, against the targets of 600 ps and 100 ps. The
-worst setup path lies inside the engines, from a coefficient register
-into the interpolator's first product (``coefficients[1]`` to
-``product[0][24]`` of ``u_engine_3``), as on release 1.2's layout. The
-worst hold path in func mode lies inside the fading partition, between
-two of its settings registers (``los_amp_active[8][12]`` to
-``los_amp_written[3][8]``, +8.8 ps), and so in shift mode. Against
-release 1.2 (+9.0 ps hold, 59.3 ps skew at SS) the skew rose with the
-top's registers, which come out 34 ps ahead of the partitions' mean
-instead of about 30 (tap report above); insertion, set by the engines'
-own trees, stayed at about 411 ps.
+worst setup path at both grades lies inside the fading partition, in a
+Doppler filter's product (``u_path_q.sample[3]`` to
+``u_path_q.lower_product[22]``); the engines' worst classes, the
+interpolators and the complex gain, follow at +29.9 ps at 909 ps (runs
+record Speed grade). On release 1.3's layout the worst path was the
+engines' (``coefficients[1]`` to ``product[0][24]``, +30.6 ps at
+1.0 GHz). The worst hold path lies inside the engines, between two of the
+complex gain's product registers on their scan link (``product_ii[18]``
+to ``product_ii[21]``, +7.2 ps), and so in every mode. The skew fell from
+68.3 ps (release 1.3) to 44.1 ps at SS with the top's registers now
+within 11 ps of the partitions' mean; insertion, set by the engines' own
+trees, is about 417 ps.
 
 In shift mode ``scan_en`` holds every clock gate open through its test
 enable, and the timer then passes only the falling edge through the gate,
@@ -184,10 +199,11 @@ which at first left 12,725 of the clock pins (all behind gates) without a
 rising clock. The flat run in shift mode therefore takes the gates' test
 enables as 0, which leaves each gate to its own enable and passes both
 edges. The setup slack in shift mode is that of the reset's bound, since every
-register path has the 10 ns period: +392.8 ps on release 1.3's layout,
-where the synchronizer stands at the upper corner of the west pocket
-(52.1, 58.6 um) and ``rst_n`` enters at the middle of the north edge, so
-the input crosses about 290 um of the die through 20 buffers (630 ps);
+register path has the 10 ns period. From release 1.4 the bound is one
+functional cycle of the faster grade in shift mode (909 ps; 1,000 ps
+before): +517.0 ps on release 1.4's layout, where the path from ``rst_n``
+at the middle of the north edge to the synchronizer takes 392 ps at SS;
++392.8 ps against 1,000 ps on release 1.3's, whose path took about 607 ps;
 +858.1 ps on release 1.2's.
 
 Insertion at the slice's clock pin

@@ -28,16 +28,20 @@ command                  what it does
                          ``build/checks/summary.txt``
 ``make checks-faults``   each check on a spoiled input, which must fail
 ``make signoff``         every level to GDS, the sign-off command on the
-                         engine, the fading partition and the slice
-                         (one at a time,
-                         reports in ``build/signoff``), then ``make
-                         checks``, and a summary
+                         six configurations of both grades (``engine``,
+                         ``engine_1100``, ``fading``, ``fading_1100``,
+                         ``slice``, ``slice_1100``; one at a time,
+                         reports in ``build/signoff/CONFIG``), then
+                         ``make checks``, and a summary
 ``make check-NAME``      one check, such as ``check-scan-slice``
 =======================  ==================================================
 
 ``make signoff`` builds the levels with ``SIGNOFF_LAYOUT_TARGETS``, by
-default ``finish-engine finish-fading views-slice final-slice``. The
-slice's configuration is ``signoff/slice.toml``, with the supply bumps
+default ``finish-engine finish-fading views-slice final-slice``. Each
+grade's partitions are signed off before its slice, and each slice
+configuration reads its own grade's partition reports. The slice's
+configurations are ``signoff/slice.toml`` and ``signoff/slice_1100.toml``,
+with the supply bumps
 that ``make bump-sources`` derives from the layout
 (``signoff/slice_bumps.toml``) and the release's die-area goal. ``make signoff``
 goes on after a failed step, so that the summary shows every step, and
@@ -66,16 +70,17 @@ scan shift         each level's netlist and the         every chain passes the p
 four-state reset   the slice RTL                        no control signal unknown once reset
                                                         has acted
 idle power         the three netlists and parasitics,   idle and parked each at most 15% of the
-                   the bench's idle, parking and        workload, for the standard cells
-                   workload runs
+                   the bench's idle, parking and        workload, for the standard cells, at
+                   workload runs                        1.0 ns and again at 0.909 ns
 SLVT share         the three DEFs                       at most 25% of the cells, per level and
                                                         overall
 utilization        the partitions' DEFs                 52% (engine) and 54% (fading), within
                                                         the floorplan check's 2 points
 channels           the slice's DEF and the              every channel between two partitions
                    partitions' LEF views                at most 12 um
-flat timing        the three final netlists and         setup and hold met in func and shift at
-                   parasitics, each mode's SDC          SS and FF, insertion at most 600 ps and
+flat timing        the three final netlists and         setup and hold met in func, shift and
+                   parasitics, each mode's SDC          func_1100 at SS and FF, insertion at
+                                                        most 600 ps and
                                                         skew at most 100 ps at every register
                                                         and SRAM clock pin
 tap arrivals       the slice's final layout             the four engine taps within 15 ps of
@@ -86,8 +91,9 @@ supply bumps       the slice's final DEF and            the committed source poi
                    ``signoff/slice_bumps.toml``         ones that the layout's M9 straps give
 =================  ===================================  ========================================
 
-The bump check (``make check-bumps``, ``bump_sources.py --check``) stands
-outside ``make checks``; ``make signoff`` of release 1.3 did not run it.
+The bump check (``make check-bumps``, ``bump_sources.py --check``) is one
+of ``make checks`` from release 1.4 on, and so of ``make signoff``;
+release 1.3's ``make signoff`` did not run it.
 
 Scan shift (``check-scan-LEVEL``, ``scan_shift.py``)
    A generated testbench holds ``scan_en`` high and ``rst_n`` released,
@@ -116,7 +122,10 @@ Idle power (``check-power``, ``power_window.tcl``, ``idle_power.py``)
    halted with input 0 running) and ``workload`` in the test plan's
    windows, and ``parking`` once input 0 has been idle for 100 cycles
    after the slice was parked with its input stopped, up to the next beat
-   (the parked window). The router's timer links the netlists as one hierarchy with
+   (the parked window). ``make check-power-1100`` runs the same windows
+   with the bench at 0.909 ns (``+period_ns=0.909``), each window's times
+   scaled by 0.909 so that it holds the same cycles, and the timer's
+   activity clock at that period. The router's timer links the netlists as one hierarchy with
    the TT libraries, reads each level's parasitics at its instances and
    then each window's activity, and reports the power. Standard cells are
    the sequential, combinational and clock groups. The SRAMs are left
@@ -137,6 +146,29 @@ Utilization and channels (``check-floorplans``, ``check_channels.py``)
    decap cells. ``check_channels.py`` finds every pair of partitions that
    face each other across a strip that no third partition enters, and
    measures the gap.
+
+Measurements for closure
+------------------------
+
+Two scripts measure rather than judge; each fails on a line it cannot
+read (seen on a listing with a malformed line) and on a listing that
+shares nothing with what it is compared with.
+
+``scripts/path_classes.py``
+   Sorts the setup endpoints that ``make flat-slice FLAT_ENDPOINTS=SLACK``
+   lists (each endpoint under SLACK ps at SS, with its startpoint) into the
+   speed grade's path classes: the engines' interpolators and complex
+   gain, the fading partition's Doppler filters, the crossbar's
+   accumulation, the top's other paths, the links between levels and the
+   slice's ports (runs record Speed grade).
+
+``flow/scripts/hold_endpoints.tcl`` and ``scripts/hold_correlation.py``
+   The first lists every hold endpoint at the fast corner as the flow
+   reads a stage (its own parasitics of that stage, or a given SPEF); the
+   second joins the lists with sign-off's facts at FF and gives, by class
+   (the top's own registers, links into the partitions from the top and
+   from the ports, links out of them), how much better the flow reads
+   hold than sign-off.
 
 Seen to fail
 ------------

@@ -82,6 +82,16 @@ slice    compact outline, 4 um      sign-off        +123.3  0     -6.5   0      
          strips
 slice    scan inputs held earlier   sign-off        +124.3  0     +4.1   0            0, 0   49,619  Compact outline
          in the flow
+engine   synthesis and flow at      sign-off        +27.6   0     +6.7   0            0, --  5,449   Speed grade
+         909 ps                     timing
+fading   synthesis and flow at      sign-off        +25.4   0     +9.0   0            0, 0   2,915   Speed grade
+         909 ps
+slice    909 ps, on those engines   sign-off        +103.5  0     +8.1   0            0, --  --      Speed grade
+                                    timing
+engine   slew margin 20%            sign-off        +33.5   0     +8.2   0            0, 0   5,448   Speed grade
+slice    hold repaired on routed    sign-off        +86.2   0     +9.0   0            0, 0   49,612  Speed grade
+         wires, measured register
+         arrival
 =======  =========================  ==============  ======  ====  =====  ===========  =====  ======  =====================
 
 The clock trees, their settings and the hold buffers are in the record
@@ -118,3 +128,12 @@ and its own rounds cleared them. The slice's first row failed sign-off's
 hold at FF on one scan path into an engine; the last row is the layout
 of release 1.3.
 
+The rows of the speed grade (release 1.4) give sign-off's figures at
+909 ps (the configurations ``engine_1100``, ``fading_1100`` and
+``slice_1100``); the first three come from ``--only timing`` runs on the
+first layouts built for 909 ps, whose DRC column is the router's alone,
+and the last two rows and the fading row are the layouts of release 1.4,
+from whole runs (record Speed grade). At 1.0 GHz the same layouts read
++83.0, +103.1 and +177.2 ps. Their overflow is the global route's final
+one; the first routes went over on every level and the router's own
+rounds cleared them.

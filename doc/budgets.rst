@@ -159,14 +159,17 @@ to the registers, as sign-off measures them:
 =============  ========  ========  =============
 partition      SS (ps)   FF (ps)   skew (ps)
 =============  ========  ========  =============
-tap engine     193.0     107.9     8.3
-fading         165.3     89.3      3.7
+tap engine     194.8     104.9     10.1
+fading         160.1     87.7      7.5
 =============  ========  ========  =============
 
 For the same arrival at their clock pins, the fading partition's registers
-are thus clocked 28 ps (SS) and 19 ps (FF) before an engine's. These are
-sign-off's figures for release 1.3's partitions (the engine's layout is
-release 1.2's; the fading partition's is new).
+are thus clocked 35 ps (SS) and 17 ps (FF) before an engine's. These are
+sign-off's figures for release 1.4's partitions, with the BUFx4 driver at
+the clock pin that their constraints give; the top's balance counts the
+partitions' own measure of the same mean at an edge of no slew, without
+that driver (179.8 and 98.6 ps for the engine, 147.7 and 82.2 ps for the
+fading partition; Clock tree document).
 
 Scan enable
 -----------

@@ -11,7 +11,8 @@ edges hold the port buffers, repeaters and clock buffers. It takes about
 1,440 um2 of cells and taps once routed, so the die is sized by the
 partitions, the channels and the strips, not by the top's logic.
 
-This is release 1.3's compact outline (runs record Compact outline): the
+This is release 1.3's compact outline, which release 1.4 keeps (runs
+record Compact outline): the
 side strips narrowed from 10.2 to 4.0 um, the ingress and crossbar regions
 moved wholly into the pockets, and the fading partition came to 123.336 x
 44.55 um. The plan's fading strip under the whole engine array, with its
@@ -196,8 +197,10 @@ sized for              220     the estimate and half again
 =====================  ======  ===================================================================
 
 At 0.7 V that is 0.31 A, or 4.7 uA per um2 of release 1.3's die.
-Sign-off's workload finds 158.5 mW, 145.4 mW of it in the four engines
-(36.35 mW each), so the engines' 10,700 um2 each draw about 3.4 W/mm2.
+Sign-off's workload finds 159.4 mW at 1.0 GHz on release 1.4's layout,
+146.1 mW of it in the four engines (36.53 mW each), and 169.0 mW at the
+1.1 GHz grade (38.69 mW an engine), so the engines' 10,700 um2 each draw
+about 3.4 and 3.6 W/mm2.
 
 Sign-off takes a hardened partition as its whole current drawn at its
 supply pins, at the middle of each M5 pin. Every engine therefore pushes
@@ -256,12 +259,16 @@ at 1.9 mA each, where 19 pins carried 2.7 mA. The finer straps take 5% of
 the engine's M5 routing resource, as the global router counts it. The
 fading partition keeps its 5.4 um, since its pins carry 0.65 mA each.
 
-With this grid sign-off reads 1.92% (13.4 mV) on VDD at the middle of
-``u_engine_3``'s pins and 1.81% (12.7 mV) on VSS at ``u_engine_0``'s,
-against the top's share of 2.4% (release 1.3's layout, runs record Compact
-outline). The engine's own runs read 0.20% and 0.26%, so its pins see
-2.12% and 2.07% in all, against the 3% for the slice; the fading
-partition's own runs read 0.32% and 0.28%. Release 1.2's die read 1.84%
+With this grid sign-off reads 1.92% (13.5 mV) on VDD at the middle of
+``u_engine_3``'s pins and 1.82% (12.7 mV) on VSS at ``u_engine_0``'s at
+1.0 GHz, and 2.04% (14.3 mV) and 1.92% (13.5 mV) at 1.1 GHz, against the
+top's share of 2.4% (release 1.4's layout, runs record Speed grade; the
+same grid read 1.92% and 1.81% on release 1.3's). The engine's own runs
+read 0.21% and 0.20% (0.23% and 0.21% at 1.1 GHz), so its pins see 2.13%
+and 2.01% in all (2.27% and 2.14%), against the 3% for the slice; the
+fading partition's own runs read 0.38% and 0.37% (0.42% and 0.41%). The
+faster grade keeps 0.36 points of the top's share, so the bumps and the
+mesh stay as they are. Release 1.2's die read 1.84%
 and 1.99% at the engines' pins, with two more M9 straps a rail (36 on its
 wider die) and the same number of bumps. The engine read 0.13% and 0.14% with its two rails'
 straps side by side, before they were set 1.8 um apart (run record

@@ -2,7 +2,8 @@ Woodpecker-CE convolver slice: chip integration
 ===============================================
 
 The convolver slice is a hard block of 229.23 x 288.9 um that the
-emulator chip places eight times. It has one clock, ``clk`` at 1.0 GHz,
+emulator chip places eight times. It has one clock, ``clk`` at 1.0 GHz
+or, in the faster speed grade of the same layout, 1.1 GHz (909 ps),
 one asynchronous reset, two input streams on its west edge, two output
 streams on its east edge and 44 scan chains whose pins line its north
 edge. Inside, four tap engines and the fading partition are hardened
@@ -22,8 +23,8 @@ Views
 ``build/handoff``, one folder a level (``slice``, ``engine``,
 ``fading``), with a ``MANIFEST`` that lists each file with its level,
 corner or mode, checksum, and the commit and run that made it. The
-slice's views are those of release 1.3, the compact outline built from
-the RTL with release 1.2's ECO folded in. The chip needs the slice's own
+slice's views are those of release 1.4: release 1.3's compact outline
+and RTL, built for 909 ps and signed off at both grades. The chip needs the slice's own
 views. The partitions' views are there for a chip team that
 wants to time the slice flat.
 
@@ -36,7 +37,8 @@ file (``build/handoff/slice/``)             content
 ``convolver_slice.ss.lib``, ``.ff.lib``     timing model at SS and FF
 ``convolver_slice.v``                       netlist, partitions as cells
 ``convolver_slice.ss.spef``, ``.ff.spef``   parasitics of the top's own nets
-``convolver_slice.func.ss.sdc`` and so on   constraints of each mode (func, shift) at SS and FF
+``convolver_slice.func.ss.sdc`` and so on   constraints of each mode (func at 1.0 GHz, func_1100
+                                            at 909 ps, shift) at SS and FF
 ``convolver_slice.pins.txt``                every pin with edge, layer and place
 ``convolver_slice.supply.txt``              the supply straps of each rail and layer
 ``convolver_slice.scan_chains.txt``         the 44 chains, traced through the layout
@@ -57,9 +59,12 @@ budget is counted from the clock arrival of the register nearest the
 mean, late for input setup and output hold and early for input hold and
 output setup. A second session reads each written file back and compares
 every port's slack with the original constraints. No port gains slack.
-Outputs lose up to 33.8 ps at SS and 22.8 ps at FF, the credit for the clock
+Outputs lose up to 42.4 ps at SS and 20.5 ps at FF, the credit for the clock
 path they share with that register, which a timer without the register
-can't give. Every port keeps a positive slack.
+can't give. Every port keeps a positive slack, at 909 ps too (the worst
+port setup there +29.3 ps at SS). The partitions' budget SDCs come for
+both grades (``tap_engine.budgets.func.ss.sdc`` beside
+``tap_engine.budgets.func_1100.ss.sdc``, and so on).
 
 Pins
 ----
@@ -90,21 +95,22 @@ balanced to the partitions' mean register arrival (Clock tree document).
 The registers behind every functional port are the top's own, so the
 slice's insertion delay is their mean arrival, from which all port
 budgets count. The scan ports of chains 4 to 43 lead straight to the
-partitions' chains, whose registers arrive 29 to 36 ps after that mean
-at SS.
+partitions' chains, whose registers arrive about 11 ps after that mean
+at SS on the mean (the partitions' mean, Clock tree document).
 
 ======  ==================  =================  ==========================
 corner  mean arrival (ps)   the top's          Liberty clock tree path,
                             registers (ps)     at a 10 ps slew (ps)
 ======  ==================  =================  ==========================
-SS      331.9               319.1 to 342.0     302.1 to 381.7
-FF      184.0               169.0 to 197.6     162.9 to 229.6
+SS      353.9               346.2 to 362.1     328.8 to 387.2
+FF      194.7               187.8 to 200.2     181.5 to 221.3
 ======  ==================  =================  ==========================
 
-Over the corners the insertion runs from 184.0 ps (FF) to 331.9 ps (SS).
+Over the corners the insertion runs from 194.7 ps (FF) to 353.9 ps (SS),
+the same at both grades.
 All eight slices are the same layout, so they see the same insertion at
 each corner. The chip's tree balances them by delivering the same arrival
-to every slice's ``clk`` pin. Figures are from release 1.3's final
+to every slice's ``clk`` pin. Figures are from release 1.4's final
 layouts and their hand-off (``make clock-excerpt``).
 
 Port budgets
@@ -117,22 +123,26 @@ as the hand-off SDC writes them, they become:
 ==================================  =======================  ==============  ==============
 ports                               budget                   SS max, min     FF max, min
 ==================================  =======================  ==============  ==============
-``s_axis_*`` inputs                 400 ps after the mean    759.3, 704.6    598.6, 569.3
-``tready`` and ``m_axis_*``         500 ps before, 0 after   195.4, -359.3   330.7, -198.6
-``scan_in``, ``scan_en``            30% of the period after  659.3, 304.6    498.6, 169.3
-``scan_out``                        30% before, 0 after      -4.6, -359.3    130.7, -198.6
-``rst_n``                           1,000 ps from the pin    1,000           1,000
+``s_axis_*`` inputs                 400 ps after the mean    781.1, 726.6    608.5, 580.8
+``tready`` and ``m_axis_*``         500 ps before, 0 after   173.4, -381.1   319.2, -208.5
+``scan_in``, ``scan_en``            30% of the period after  681.1, 326.6    508.5, 180.8
+``scan_out``                        30% before, 0 after      -26.6, -381.1   119.2, -208.5
+``rst_n``                           one functional cycle     1,000           1,000
+                                    from the pin
 ==================================  =======================  ==============  ==============
 
 The resolved numbers are those of the hand-off SDC files of release
-1.3's final layouts (``make handoff``), which are the ones to use. The
-scan figures are those of functional mode. In shift mode the scan budgets
-scale with the 10 ns period (an input delay of 3,359.3 ps at SS, for
-example). The reference register's clock arrives at 304.6 to 359.3 ps at
-SS and 169.3 to 198.6 ps at FF, early to late, which is why the resolved
-numbers stand 14 to 27 ps off the mean. The layout flow holds the scan
-inputs 15 ps earlier than these budgets for its own hold repair (runs
-record Compact outline); the hand-off files give the budgets themselves. Every input is driven by
+1.4's final layouts (``make handoff``), which are the ones to use. They
+are the same at 909 ps, since the top's port delays are picoseconds, but
+for the scan ports' 30% (``scan_in`` 653.8 ps at SS, ``scan_out``
+-53.9 ps) and the reset's bound of 909 ps. The scan figures are those of
+functional mode. In shift mode the scan budgets scale with the 10 ns
+period (an input delay of 3,381.1 ps at SS, for example), and the reset's
+bound there is one cycle of the faster grade, 909 ps. The reference
+register's clock arrives at 326.6 to 381.1 ps at SS and 180.8 to
+208.5 ps at FF, early to late, which is why the resolved numbers stand 14
+to 27 ps off the mean. From release 1.4 the layout flow reads these
+budgets as they stand, with no padding of its own. Every input is driven by
 a BUFx4 of the kit in our constraints, and every output carries 10 fF.
 
 Reset
@@ -140,8 +150,9 @@ Reset
 
 ``rst_n`` is asynchronous and active low, on the north edge. It clears a
 two-flop synchronizer at once and lowers both ``tready`` outputs in the
-same cycle, so it has no input delay. It is held instead to 1,000 ps from
-the pin (``set_max_delay -ignore_clock_latency``), with no hold check,
+same cycle, so it has no input delay. It is held instead to one
+functional cycle from the pin, 1,000 ps at 1.0 GHz and 909 ps at 1.1 GHz
+and in shift mode (``set_max_delay -ignore_clock_latency``), with no hold check,
 since its release is resynchronized. Both ``tready`` outputs rise at the
 fourth rising edge of ``clk`` with ``rst_n`` high, once every partition has
 left reset. The two synchronizer flops are the only flops off the scan
@@ -207,16 +218,19 @@ every partition pin of their rail (Floorplan, Power). The strap figures
 are read from the final layout by ``make handoff``
 (``convolver_slice.supply.txt``).
 
-On sign-off's workload the slice of release 1.3 draws 158.5 mW, 226 mA
-on each rail at 0.7 V, or about 5.7 mA a bump when the 40 bumps of a rail
-share it evenly. The four engines take 145.4 mW of it and the fading
-partition 9.0 mW. The mesh is sized for 220 mW.
+On sign-off's workload the slice of release 1.4 draws 159.4 mW at 1.0 GHz,
+228 mA on each rail at 0.7 V, or about 5.7 mA a bump when the 40 bumps of
+a rail share it evenly; at 1.1 GHz it draws 169.0 mW (241 mA, 6.0 mA a
+bump). The four engines take 146.1 mW of it at 1.0 GHz (154.8 mW at
+1.1 GHz) and the fading partition 9.0 mW (9.6 mW). The mesh is sized for
+220 mW.
 The slice's static drop limit is 3% of each rail (21 mV), split into 2.4%
-(16.8 mV) for the top and 0.6% (4.2 mV) for each partition. The
-partitions' own runs read 0.20% / 0.26% (engine) and 0.32% / 0.28%
-(fading) on VDD / VSS, and the top reads 1.92% / 1.81% at the engines'
+(16.8 mV) for the top and 0.6% (4.2 mV) for each partition. At 1.0 GHz
+the partitions' own runs read 0.21% / 0.20% (engine) and 0.38% / 0.37%
+(fading) on VDD / VSS, and the top reads 1.92% / 1.82% at the engines'
 pins (``u_engine_3`` on VDD, ``u_engine_0`` on VSS), the worst place in
-the slice, so every share holds (runs record Compact outline).
+the slice; at 1.1 GHz 0.23% / 0.21%, 0.42% / 0.41% and 2.04% / 1.92%, so
+every share holds at both grades (runs record Speed grade).
 
 Estimates
 ---------
@@ -239,23 +253,27 @@ So these rest on estimates:
 Sign-off
 --------
 
-The slice of release 1.3 is the compact outline (runs record Compact
-outline). ``make signoff`` from a clean checkout of commit 674147b rebuilt
-every level and ran the sign-off command on each level. The engine and
-the fading partition say SIGNOFF PASS. The slice says SIGNOFF OPEN with
-29 checks passed: every check but the mutant score, which is short of the
-bench's bar and stands in ``signoff/pending``. The slice is therefore not
-signed off. Its configuration, ``signoff/slice.toml``, adds the release's
-die-area goal (at most 66,500 um2) to the specification's limits, and
-takes the supply bumps from ``signoff/slice_bumps.toml``, which is
-generated from the layout. What sign-off checked, and where it stopped:
+Release 1.4 is release 1.3's compact outline built for 909 ps (runs record
+Speed grade). The whole sign-off runs of six configurations, three a
+grade, on the layouts of commit 9c25046's scripts (``make signoff``'s
+runs, record Closure, Fifth round) give this. The engine and the fading partition say
+SIGNOFF PASS at both grades. The slice says SIGNOFF OPEN at both, with
+28 checks passed: every check but the mutant score, which is short of the
+bench's bar and stands in ``signoff/pending`` for each grade. The slice is
+therefore not signed off. Its configurations, ``signoff/slice.toml`` and
+``signoff/slice_1100.toml``, add the die-area goal (at most 66,500 um2)
+to the specification's limits, the second also the grade's period goal
+(at most 0.909 ns), and take the supply bumps from
+``signoff/slice_bumps.toml``, which is generated from the layout. Each
+names its own grade's partition reports. What sign-off checked, and where it stopped:
 
 =====================  ============================================================
 check                  what it covered
 =====================  ============================================================
-timing                 both modes at SS and FF, with the partitions as their
-                       Liberty views. Flat timing across the levels is ours
-                       (``make flat-slice``, Clock tree document)
+timing                 both modes at SS and FF at each grade, with the
+                       partitions as their Liberty views. Flat timing across
+                       the levels is ours (``make flat-slice``, Clock tree
+                       document)
 DRC                    the kit's deck on 134 of the die's 667 windows, and the
                        router's own check over the whole die. Markers in the
                        15 rules that stock blocks break too are not judged
@@ -264,13 +282,15 @@ LVS                    the kit has no LVS deck: metal and vias traced to the
                        traced inside at the slice's level
 antenna                not applicable, the kit has no antenna rules
 equivalence, RTL       functional mode only (``scan_en`` low) and scan outputs not
-                       compared. The RTL check rests 25 of 4,202 compare points
+                       compared. The RTL check rests 19 of 4,202 compare points
                        on 20,000 random cycles
 power                  activity from a run without cell delays, so no glitch power
 crossings              functional mode only
-drop                   1.92% / 1.81% (VDD / VSS) at the engines' pins against the
-                       top's 2.4%; 0.20% / 0.26% inside the engine and 0.32% /
-                       0.28% inside the fading partition, against 0.6% each
+drop                   1.92% / 1.82% (VDD / VSS) at the engines' pins at
+                       1.0 GHz and 2.04% / 1.92% at 1.1 GHz, against the top's
+                       2.4%; inside the engine 0.21% / 0.20% and 0.23% /
+                       0.21%, inside the fading partition 0.38% / 0.37% and
+                       0.42% / 0.41%, against 0.6% each
 mutants                open: 25 of 30 caught against 26 (``signoff/pending``)
 =====================  ============================================================
 

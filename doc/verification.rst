@@ -406,6 +406,12 @@ run            frames                 edges                   time (ns)
 ``parking``    none, parked           2,483 to 2,819          2,484 to 2,820
 =============  =====================  ======================  ======================
 
+At the 1.1 GHz grade's 0.909 ns per cycle (``make check-power-1100``) the
+windows keep the same edges, so their times are scaled by 0.909 (idle
+1,083.5 to 4,221.4 ns, workload 1,463.5 to 9,110.0 ns), and the parked
+window is found again by its 100 idle input cycles. Sign-off's power runs
+of the grade give the bench ``+period_ns=0.909``.
+
 The ``errors`` run covers these cases:
 
 =====================================================  ==================================================

@@ -257,6 +257,12 @@ dropped. On the final layout the flow's final extraction reads the links
 into the partitions 2.7 ps better on the mean (8.3 ps at most) and the
 scan inputs 3.7 ps worse, and the routed repair's exact extraction found
 every endpoint at +6.3 ps or more, over its margin, so it added no cell.
+To see the round act, it was run once more on a scratch copy of the
+slice's global route with a margin of 15 ps: it found 40 endpoints under
+it, resized 24 cells and added 99 hold buffers, routed them with no
+marker left, and its extraction then read every endpoint at +15.2 ps or
+more with setup unchanged (+65.4 ps); that copy is not the release's
+layout.
 
 Sign-off's slice hold at FF before and after, worst endpoints:
 

@@ -115,12 +115,12 @@ Open:
   the fading partition's on 102, the slice's on 2,239) before the
   router's own rounds clear them (runs: Compact outline, Speed grade).
 - The slice's hold repair behind detailed routing found every endpoint
-  over its 5 ps margin on this layout and changed nothing, so the fix is
-  shown by the measured correlation, not yet by a repair it made; the
-  flow's own final extraction still reads the links into the partitions
-  2.7 ps better than sign-off on the mean (8.3 ps at most), since its
-  final report extracts most nets quickly rather than exactly (runs:
-  Speed grade).
+  over its 5 ps margin on this layout and changed nothing; it was seen to
+  act only on a scratch copy with a 15 ps margin (99 hold buffers, routed
+  clean). The flow's own final extraction still reads the links into the
+  partitions 2.7 ps better than sign-off on the mean (8.3 ps at most),
+  since its final report extracts most nets quickly rather than exactly
+  (runs: Speed grade).
 - The fading partition's drop rose to 0.38% / 0.37% at 1.0 GHz and 0.42% /
   0.41% at 1.1 GHz (release 1.3: 0.32% / 0.28%), at a clock buffer of its
   own tree, within its 0.6% share.

@@ -254,11 +254,11 @@ Sign-off
 --------
 
 Release 1.4 is release 1.3's compact outline built for 909 ps (runs record
-Speed grade). The whole sign-off runs of six configurations, three a
-grade, on the layouts of commit 9c25046's scripts (``make signoff``'s
-runs, record Closure, Fifth round) give this. The engine and the fading partition say
+Speed grade). ``make signoff`` from a clean checkout of commit 9c25046
+rebuilt every level and ran the sign-off command on six configurations,
+three a grade (record Closure, Fifth round). The engine and the fading partition say
 SIGNOFF PASS at both grades. The slice says SIGNOFF OPEN at both, with
-28 checks passed: every check but the mutant score, which is short of the
+29 checks passed: every check but the mutant score, which is short of the
 bench's bar and stands in ``signoff/pending`` for each grade. The slice is
 therefore not signed off. Its configurations, ``signoff/slice.toml`` and
 ``signoff/slice_1100.toml``, add the die-area goal (at most 66,500 um2)

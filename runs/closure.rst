@@ -423,3 +423,39 @@ survivors as in release 1.2 (Verification, Coverage and mutants). Release
 fresh clone of that commit passed 15 of 15 steps. Later commits are
 documents, records and one planted fault of ``make checks-faults``.
 
+
+Fifth round: release 1.4
+------------------------
+
+Release 1.4 is the 1.1 GHz speed grade on release 1.3's compact outline
+and RTL (record Speed grade): synthesis and the layout flow build every
+level for 909 ps, and each level is signed off at both grades on the
+same GDS, in six configurations. ``make signoff`` on a clean clone of
+commit 9c25046, with an empty build folder and home and a copy of the
+locked limits beside the clone, rebuilt every level to GDS (final DEFs
+equal to the working build's, byte for byte) and ran the six sign-off
+runs, each grade's partitions before its slice, and our own checks, in
+82 minutes::
+
+    SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS engine_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fading: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fading_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN slice (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF OPEN slice_1100 (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults
+
+Every own check passed, the bump check and the idle check at 0.909 ns
+among them, and every figure equals that of the working build's runs
+(the whole ``--record`` runs of the six configurations). The slice's
+mutant row is the one open item at both grades, with the same draw and
+survivors as in releases 1.2 and 1.3 (Verification, Coverage and
+mutants). CI on a fresh clone of commit 409cb27 (documents on top of the
+release) passed 18 of 18 steps; on commit de90209, before the fix of the
+partitions' register arrival on a placed stage, it failed the slice's
+synthesis on the placed partitions and the two early checks behind it.
+
+The release runs (``--release``) on the same build follow, one at a
+time, the 1.1 GHz grade's partitions before the 1.0 GHz grade's, so that
+each 1.0 GHz partition report is the newer one when ``slice_1100`` reads
+its own grade's (row G4). Release 1.4 is commit 9c25046, tagged ``v1.4``;
+it is not signed off. Later commits are documents and records.

@@ -376,7 +376,8 @@ the whole sign-off runs of the six configurations on the final layouts
 (``signoff run signoff/CONFIG.toml --record``, the figures in
 ``runs/signoff.csv``) and of our own checks on the same layouts, in the
 working tree at the scripts of commit 9c25046; the clean-checkout ``make
-signoff`` of the release is recorded in the record Closure, Fifth round.
+signoff`` of that commit rebuilt the same final DEFs byte for byte and
+gave the same figures (record Closure, Fifth round).
 
 =================================  ===========================  ===========================  ===========================  ==========================
 target                             release 1.3, 1.0 GHz         release 1.4, 1.0 GHz         release 1.4, 1.1 GHz         run

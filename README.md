@@ -17,18 +17,19 @@ at one sample per four cycles), with the specification's 1.0 GHz grade
 signed off on the same GDS and every other target as the specification
 gives it (runs: Speed grade). The RTL, the bench and the die
 (229.23 x 288.9 um, 66,224.5 um2) are release 1.3's; synthesis and the
-layout flow now build every level for 909 ps. The whole sign-off runs
-of the six configurations of both grades on the layouts of commit
-`9c25046`'s scripts, in the working tree, give what follows; the
-clean-checkout `make signoff` of that commit is under way. The engine
+layout flow now build every level for 909 ps. One `make signoff` on a
+clean checkout of commit `9c25046` rebuilt every level to GDS (the final
+DEFs equal the working build's byte for byte) and ran the sign-off
+command on the six configurations of both grades. The engine
 and the fading partition say SIGNOFF PASS at both grades (`engine`,
 `engine_1100`, `fading`, `fading_1100`). The slice says SIGNOFF OPEN at
 both grades (`slice`, `slice_1100`): it passes every check, its deck's DRC
 and LVS, timing, drop, levels, goals (the period goal of 0.909 ns and the
 die-area goal among them) and record among them, but the mutant bar, 25
 of 30 caught against 26, which stands in `signoff/pending` with its cause
-for each grade. The figures below come from those runs, and our own
-checks' from runs of each check on the same build.
+for each grade. The figures below come from that run, and our own
+checks' from the `make checks` that it ran on the same build; they equal
+those of the working build's runs.
 
 Release 1.3's hand-off faults are mended: the top's registers come out
 within 11 ps of the partitions' mean clock arrival (the budgets assume 20),
@@ -127,8 +128,11 @@ Open:
 - The specification states the fading partition's outcome for a reset
   inside its slots only for frames every four cycles; the model stops on
   any other case (Verification, Cases of the read of release 1.1).
-- Release 1.4 is to be commit `9c25046`, once its clean-checkout run has
-  passed; it is not signed off (the slice's mutant row, above).
+- Release 1.4 is commit `9c25046` (tag `v1.4`), cut from this README's
+  clean-checkout run with the slice's mutant row open at both grades: it
+  is not signed off. Its release runs (`--release`) on that build are
+  under way (runs: Closure, Fifth round). Later commits are documents
+  and records.
   Release 1.3 is commit `674147b` (tag `v1.3`), release 1.2 commit
   `c729866` (tag `v1.2`), release 1.1 commit `74a32cc` (tag `v1.1`),
   release 1.0 commit `7356f6a` (tag `v1.0`).
@@ -154,8 +158,8 @@ minutes at eight threads), then runs the sign-off command on the six
 configurations, one at a time, each into `build/signoff/NAME`: `engine`,
 `engine_1100`, `fading`, `fading_1100`, `slice` and `slice_1100` (each
 grade's slice after its own partitions, whose reports it names), and our
-own checks; a configuration's step passes only on SIGNOFF PASS. Release
-1.3's took 61 minutes with three configurations.
+own checks; a configuration's step passes only on SIGNOFF PASS. It took
+82 minutes on a clean clone of commit `9c25046` (about 8 of them to GDS).
 `make handoff` writes the views for chip integration, with the 1.1 GHz
 grade's SDC and budget files beside the 1.0 GHz ones (Integration
 document). `make checks` runs our own checks alone (Implementation checks

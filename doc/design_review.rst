@@ -379,5 +379,6 @@ its layout work started, and rows G1 to G5 from the review of release
        partitions' budgets for 909 ps (0.609 ns); the reset bound is one
        functional cycle from the clock period.
      - ``signoff validate`` of each configuration and one ``--only
-       timing`` run of each grade configuration on release 1.3's layout
-       (runs record Speed grade).
+       timing`` run of each grade configuration on release 1.3's layout;
+       the period goal fails there once the functional mode reads the
+       1.0 GHz mode file (runs record Speed grade).

@@ -33,8 +33,12 @@ the faster grade's, so the bound there tightens from 1,000 to 909 ps).
 ``signoff validate`` reads all six configurations. On release 1.3's
 layout, ``signoff run signoff/CONFIG.toml --only timing`` of each grade
 configuration ran every timing check and failed only ``slack`` (below).
-A copy of ``engine_1100`` whose functional mode reads the 1.0 GHz mode
-file fails its period goal (table at the end of this record).
+A scratch copy of ``engine_1100`` whose functional mode reads the
+1.0 GHz mode file, run with ``--only timing,goals`` on release 1.3's
+engine layout, fails its period goal (``fail period_ns: 1 (at most
+0.909)``, setup +36.2 ps as release 1.3's), and so does the same copy on
+release 1.4's layout (setup +83.0 ps); the die-area goal reads no figure
+in such a partial run. The copies stayed in the build folder.
 
 The gap on release 1.3's layouts
 --------------------------------

@@ -454,8 +454,15 @@ release) passed 18 of 18 steps; on commit de90209, before the fix of the
 partitions' register arrival on a placed stage, it failed the slice's
 synthesis on the placed partitions and the two early checks behind it.
 
-The release runs (``--release``) on the same build follow, one at a
-time, the 1.1 GHz grade's partitions before the 1.0 GHz grade's, so that
-each 1.0 GHz partition report is the newer one when ``slice_1100`` reads
-its own grade's (row G4). Release 1.4 is commit 9c25046, tagged ``v1.4``;
+The release runs (``--release``) on the same build, one at a time, the
+1.1 GHz grade's partitions before the 1.0 GHz grade's, so that each
+1.0 GHz partition report is the newer one when ``slice_1100`` reads its
+own grade's (row G4)::
+
+    SIGNOFF PASS engine_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fading_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fading: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The slices' release runs follow. Release 1.4 is commit 9c25046, tagged ``v1.4``;
 it is not signed off. Later commits are documents and records.

@@ -79,7 +79,7 @@ ports                    0          --
 
 Every failing path lies inside a partition, each engine's four copies
 alike (204 endpoints each). The worst engine path is a ripple of seven
-LVT full adders (``FAx1``, 37 to 45 ps each) behind the 16 x 9 multiply's
+LVT full adders (``FAx1``, 31 to 45 ps each) behind the 16 x 9 multiply's
 partial products; the flow had left it there because it met 1.0 GHz.
 The top's own classes, the crossbar's slot sums among them, had room on
 this layout, but the top is synthesized and laid out again on the new
@@ -113,8 +113,8 @@ layout at 1,000 ps for the specification's grade.
 - Sign-off's timing at 909 ps on that layout: engine +27.6 ps, fading
   +25.4 ps, the slice +103.5 ps on the new views, flat +20.2 ps at SS.
   Every class met its target at the first attempt, with cells alone
-  (sizing and Vt within each level's cap): the engine's SLVT share went
-  from 12.9% to 13.4%. No RTL change was needed; no placement or clock
+  (sizing and Vt within each level's cap): the engine's SLVT share is
+  14.8% on the final layout (``make check-slvt``; release 1.3: 12.9%). No RTL change was needed; no placement or clock
   change was made for setup.
 - One electrical miss in the engine: one net driving the write masks of
   two banks (64 pins, an ``INVx13``) came out at 336.8 ps of slew against
@@ -247,9 +247,10 @@ arrive 11.7 ps earlier on the mean than in sign-off's extraction (the
 H-tree's trunk and bar, on M6 and M7 with a double-width rule, priced by
 layer values) and the top's registers 7.9 ps later, which together make
 the links into the partitions 25 ps too good. The flow's own final
-extraction leaves out the kit's via resistances (sign-off sets 17.2 ohm a
-cut on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8 and V9),
-which still leaves 6 ps on the links.
+extraction leaves out the kit's via resistances, since the technology
+LEF gives the cut layers none (sign-off sets 17.2 ohm a cut on V1 to V3,
+11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8 and V9), which still
+leaves 6 ps on the links.
 
 The fix, at that cause: the slice repairs hold once more behind detailed
 routing, on the routed wires extracted exactly with the kit's via

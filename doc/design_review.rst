@@ -365,8 +365,10 @@ its layout work started, and rows G1 to G5 from the review of release
        in its ``[[macro]]`` entries; ``make signoff`` runs each grade's
        partitions before its slice.
      - The slice's sign-off runs of both grades (levels, power and ir)
-       after all four partition runs on the same GDS (runs record Speed
-       grade).
+       after all four partition runs on the same GDS; ``slice_1100``'s
+       release run after newer 1.0 GHz partition reports read the 1.1 GHz
+       reports and counted each engine at 38.69 mW (runs record Closure,
+       Fifth round).
    * - G5
      - The grade's configurations fail for reasons other than timing: the
        pending row for the slice's mutants does not cover ``slice_1100``;

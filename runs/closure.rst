@@ -463,6 +463,15 @@ own grade's (row G4)::
     SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS fading_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS fading: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL slice_1100 (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
 
-The slices' release runs follow. Release 1.4 is commit 9c25046, tagged ``v1.4``;
+``slice_1100``'s release run came after ``engine``'s and ``fading``'s,
+whose reports were the newer ones on the same GDS (22:09 against 22:01
+for the engine's), and it read its own grade's: its levels check names
+``build/signoff/engine_1100/report.json`` and
+``build/signoff/fading_1100/report.json``, and its power counts each
+engine at 38.69 mW and the fading partition at 9.556 mW, the 1.1 GHz
+runs' figures (row G4). It fails on its open mutant row alone, as the
+release bars require of an open item. The slice's 1.0 GHz release run
+follows. Release 1.4 is commit 9c25046, tagged ``v1.4``;
 it is not signed off. Later commits are documents and records.

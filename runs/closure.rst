@@ -473,5 +473,9 @@ for the engine's), and it read its own grade's: its levels check names
 engine at 38.69 mW and the fading partition at 9.556 mW, the 1.1 GHz
 runs' figures (row G4). It fails on its open mutant row alone, as the
 release bars require of an open item. The slice's 1.0 GHz release run
-follows. Release 1.4 is commit 9c25046, tagged ``v1.4``;
+then said::
+
+    SIGNOFF FAIL slice (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
+
+So every release bar holds but the slice's mutant row at both grades. Release 1.4 is commit 9c25046, tagged ``v1.4``;
 it is not signed off. Later commits are documents and records.

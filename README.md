@@ -130,10 +130,11 @@ Open:
   any other case (Verification, Cases of the read of release 1.1).
 - Release 1.4 is commit `9c25046` (tag `v1.4`), cut from this README's
   clean-checkout run with the slice's mutant row open at both grades: it
-  is not signed off. Its release runs (`--release`) on that build are
-  SIGNOFF PASS for the engine and the fading partition at both grades (29
-  checks each); the slices' follow (runs: Closure, Fifth round). Later commits are documents
-  and records.
+  is not signed off. On that build the release runs (`--release`) of the
+  engine and the fading partition at both grades say SIGNOFF PASS (29
+  checks each), and the slice's at both grades fail on the open mutant
+  row alone (29 passed), as the release bars require (runs: Closure,
+  Fifth round). Later commits are documents and records.
   Release 1.3 is commit `674147b` (tag `v1.3`), release 1.2 commit
   `c729866` (tag `v1.2`), release 1.1 commit `74a32cc` (tag `v1.1`),
   release 1.0 commit `7356f6a` (tag `v1.0`).

@@ -39,6 +39,15 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pin_sides.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+# Spare cells, once the cells have their global places: clusters for 1.1%
+# of the standard-cell area then, which leaves about 1% of the final area
+# (floorplan document, section Spare cells), 5 um from the core's edges and
+# 4 um either side of the clock pin's column
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/spare_cells.tcl
+export SPARE_SHARE = 1.1
+export SPARE_EDGE_KEEPOUT = 5.0
+export SPARE_CLOCK_KEEPOUT = 4.0
+export SPARE_CLOCK_PIN = clk
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 

@@ -47,6 +47,8 @@ export PLACE_DENSITY = 0.60
 # (run record Routing overflow)
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.90
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+# Spare clusters keep clear of the banks' 8 um band and the register file
+export SPARE_MACRO_KEEPOUT = 10.0
 # Slew is repaired to 80% of the limit on estimated wires: the routed
 # write-mask nets (32 bank pins each) came out up to 3% over the limit at
 # a margin of 0, and at 909 ps one net driving the masks of two banks (64

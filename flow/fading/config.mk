@@ -66,6 +66,8 @@ endif
 
 # Placement
 export PLACE_DENSITY = 0.60
+# Spare clusters keep 4 um clear of the SRAMs, 2 um beyond their halos
+export SPARE_MACRO_KEEPOUT = 4.0
 
 # Clock tree: timing is repaired behind the tree, once the port budgets can
 # count from its mean arrival

@@ -23,13 +23,23 @@ if {[file exists $spef]} {
 set_propagated_clock [all_clocks]
 set_input_transition 0 [get_ports clk]
 
+# Every register but the spare flops, whose clock pin is tied, must have
+# a rising clock
 set arrivals {}
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
+    if {[regexp {(^|/)spare_[0-9]+_flop_[0-9]+/CLK$} [get_full_name $pin]]} {
+        incr spare_flops
+        continue
+    }
     with_output_to_variable report [list report_arrival -digits 3 $pin]
     if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
         lappend arrivals [expr {($early + $late) / 2.0}]
+    } else {
+        error "partition insertion: no rising clock at [get_full_name $pin]"
     }
 }
+puts "Partition insertion: $spare_flops spare flops left out (clock pin tied)"
 if {![llength $arrivals]} {
     error "partition insertion: no register with a rising clock"
 }

@@ -14,6 +14,9 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         lappend partition_pins [list [get_pins [$inst getName]/clk] [$master getName]]
+    } elseif {[regexp {^spare_[0-9]+_flop_[0-9]+$} [$inst getName]]} {
+        # Spare flops: their clock pin is tied, they are no sink
+        continue
     } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
         set pin [$inst findITerm CLK]
         if {$pin ne "NULL"} {

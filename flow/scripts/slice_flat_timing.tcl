@@ -55,8 +55,17 @@ if {$::env(FLAT_GATES_FREE)} {
     set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
 }
 
-# Clock pins of every register and SRAM
-set sinks [all_registers -clock_pins]
+# Clock pins of every register and SRAM. The spare flops' clock pins are
+# tied, and they are left out and counted.
+set sinks {}
+set spare_flops 0
+foreach pin [all_registers -clock_pins] {
+    if {[regexp {(^|/)spare_[0-9]+_flop_[0-9]+/CLK$} [get_full_name $pin]]} {
+        incr spare_flops
+    } else {
+        lappend sinks $pin
+    }
+}
 foreach cell [get_cells -hierarchical -filter "ref_name =~ fake*"] {
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
         if {[get_property $pin is_register_clock] || [get_property $pin is_clock]} {
@@ -84,6 +93,7 @@ proc say {channel text} {
 
 say $report "Flat timing of $::env(FLAT_TOP), mode $mode, [llength $sinks] clock pins of registers and SRAMs (ps)"
 say $report "Drivers without parasitics: $unannotated (ties and constants)"
+say $report "Spare flops left out of the clock pins (clock pin tied): $spare_flops"
 say $report [format "%-6s %-6s %9s %11s %9s %11s %9s %9s" mode corner setup "setup TNS" hold "hold TNS" insertion skew]
 set faults {}
 set arrival_lines {}

@@ -47,6 +47,8 @@ set top_pins {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+    # Spare flops: their clock pin is tied, they are no sink
+    if {[regexp {^spare_[0-9]+_flop_[0-9]+$} [$inst getName]]} continue
     if {[$inst findITerm CLK] ne "NULL"} {
         lappend top_pins [get_pins [$inst getName]/CLK]
     }

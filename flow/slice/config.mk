@@ -53,6 +53,13 @@ export PLACE_PINS_ARGS = -min_distance 2 -corner_avoidance 12
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/slice_scan.tcl
 export PLACE_DENSITY = 0.60
+# Spare clusters stand in the pockets' regions and join their groups (the
+# placer keeps any other cell out of a region), 8 um from the partitions,
+# which keeps them off the channels' mouths, and 8 um from the core's
+# edges, where the ports' registers stand
+export SPARE_GROUPS = ingress crossbar
+export SPARE_MACRO_KEEPOUT = 8.0
+export SPARE_EDGE_KEEPOUT = 8.0
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/scripts/slice_repair.tcl
 export PLACE_REPAIR_MARGIN = 40
 

@@ -21,7 +21,7 @@ UTILIZATION_TOLERANCE = 2.0
 PIN_EDGE_ROOM = 5.0
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
-FAULTS = ["utilization", "keepout", "pin_side", "orientation", "chain", "layer", "turned_room"]
+FAULTS = ["utilization", "keepout", "pin_side", "orientation", "chain", "off_chain", "layer", "turned_room"]
 
 # DEF orientations as the matrix ((a, b), (c, d)) that takes a direction
 # (x, y) of the master in R0 to (a x + b y, c x + d y) in the placed layout:
@@ -224,6 +224,18 @@ def inject(fault, design, config, sizes, macro_pins):
     elif fault == "chain":
         net = next(name for name in sorted(design["nets"]) if any(pin == "SI" for _, pin in design["nets"][name]))
         design["nets"][net] = [entry for entry in design["nets"][net] if entry[1] != "SI"]
+    elif fault == "off_chain":
+        # A stitched flop left off its chain: the next flop's SI takes the
+        # flop's own scan input, and the flop's SI is left open
+        nets = design["nets"]
+        net = next(name for name in sorted(nets)
+                   if any(pin == "SI" and inst.startswith(("u_", "_")) for inst, pin in nets[name]))
+        skipped = next(inst for inst, pin in nets[net] if pin == "SI")
+        following = next(name for name in sorted(nets) if (skipped, "QN") in nets[name])
+        nets[net] = [entry for entry in nets[net] if entry != (skipped, "SI")]
+        for inst, pin in [entry for entry in nets[following] if entry[1] == "SI"]:
+            nets[following].remove((inst, pin))
+            nets[net].append((inst, pin))
     elif fault == "layer":
         design["special_layers"].add("M6")
     elif fault == "turned_room":
@@ -398,6 +410,14 @@ def check_chains(design, config, target):
         return found, ports
 
     flops = {name for name, part in components.items() if part["master"].startswith("SDFH")}
+    # Spare flops stand unstitched; any other flop that is no scan flop is a fault
+    others = sorted(name for name, part in components.items()
+                    if re.match(r"(DFF|DHL|DLL|SDF)", part["master"]) and name not in flops)
+    spares = [name for name in others if re.match(r"spare_\d+_flop_\d+$", name)]
+    for name in others:
+        if name not in spares:
+            faults.append(f"{name} ({components[name]['master']}) is no scan flop")
+    print(f"unstitched spare flops: {len(spares)}")
     enabled, _ = reached(pin_net.get("scan_en"), "SE")
     if set(enabled) != flops:
         faults.append(f"{len(flops - set(enabled))} scan flops without scan_en on SE")

@@ -135,7 +135,7 @@ check-hold-share:
 
 # Every check, each to its own log, and a summary
 OWN_CHECKS := check-scan-engine check-scan-fading check-scan-slice check-reset-x check-power check-power-1100 check-slvt check-floorplans \
-	check-flat check-taps check-hold-share check-bumps
+	check-flat check-taps check-hold-share check-bumps check-spares
 SUMMARY := $(CHECKS)/summary.txt
 run_step = { $(2) > $(CHECKS)/logs/$(1).log 2>&1 && echo "pass  $(1)" || echo "FAIL  $(1)   ($(CHECKS)/logs/$(1).log)"; } | tee -a $(SUMMARY)
 
@@ -175,6 +175,8 @@ checks-faults: $(addprefix checks-layout-,$(CHECK_LEVELS))
 	sed -e '0,/\["M9", /s//["M9", 1/' signoff/slice_bumps.toml > $(CHECKS)/faults/slice_bumps.toml
 	@$(call expect_failure,bumps_moved,python3 scripts/bump_sources.py build/slice/final.def --check $(CHECKS)/faults/slice_bumps.toml,is not the table)
 	@$(call expect_failure,taps_slow_bar,$(checks_make) taps-slice TAP_STAGE=6_final TAP_FAULT=htree_east,spread)
+	@$(call expect_failure,spare_output_used,$(call spare_map,engine) --fault output,a spare output is connected)
+	@$(call expect_failure,scan_flop_off_chain,python3 scripts/check_floorplan.py engine $(CHECKS)/engine/layout.def --fault off_chain,scan flops on no chain)
 
 # Every level to GDS, sign-off of each configuration, then our own checks.
 # Each run goes to build/signoff/CONFIG, where each slice configuration

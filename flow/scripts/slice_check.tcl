@@ -191,12 +191,17 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     lappend chain_report "$chain: $flops"
 }
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match "SDFH*" [[$inst getMaster] getName]]} {
+    set master_name [[$inst getMaster] getName]
+    if {[string match "SDFH*" $master_name]} {
         incr scan_flops
         if {![dict exists $stitched [$inst getName]]} {
             lappend faults "[$inst getName] is on no chain"
         }
+    } elseif {[regexp {^spare_[0-9]+_flop_[0-9]+$} [$inst getName]]} {
+        # Spare flops stand unstitched, their clock pin tied
+        incr spare_flops
     }
 }
 
@@ -207,4 +212,5 @@ if {[llength $faults]} {
     error "[llength $faults] floorplan or scan faults in $::env(CHECK_STAGE)"
 }
 puts "Floorplan and scan targets of $::env(CHECK_STAGE) met: 5 partitions, channels, pin sides,\
-    tap gates, regions, $scan_flops scan flops in chains [join $chain_report {, }]"
+    tap gates, regions, $scan_flops scan flops in chains [join $chain_report {, }],\
+    $spare_flops unstitched spare flops"

@@ -201,6 +201,7 @@ ci:
 	bash scripts/ci.sh
 
 -include flow/slice/slice.mk
+include flow/metal_eco.mk
 include scripts/checks.mk
 
 # Hand-off views for chip integration, from the final layouts above

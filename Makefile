@@ -180,6 +180,19 @@ spare-maps:
 check-spares:
 	$(foreach level,$(SPARE_LEVELS),$(call spare_map,$(level)) --check $(SPARE_MAPS)/$(level).txt &&) true
 
+# Pictures of spare cells, highlighted, drawn by openroad: $(1) DEF, $(2)
+# LEFs beside the kit's, $(3) resolution (um a pixel), $(4) the picture,
+# $(5) more settings (PICTURE_AREA, PICTURE_NETS), $(6) the log
+spare_picture = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(1) PICTURE_LEFS="$(2)" \
+	PICTURE_RESOLUTION=$(3) PICTURE_PNG=$(4) $(5) openroad -no_init -no_splash -exit flow/scripts/spare_picture.tcl \
+	> $(6) 2>&1 || { tail -5 $(6); exit 1; }
+
+# The engine's clusters over its final layout (doc/images/engine_spares.png)
+.PHONY: picture-spares
+picture-spares:
+	mkdir -p doc/images
+	$(call spare_picture,$(call results,engine)/6_final.def,$(foreach macro,$(macros.engine),$(PLATFORM_DIR)/lef/$(macro).lef),0.2,doc/images/engine_spares.png,,build/engine/spare_picture.log)
+
 # Sign-off's early check on the placed layout
 .PHONY: $(addprefix early-,$(LEVELS))
 $(addprefix early-,$(LEVELS)): early-%:
@@ -202,6 +215,7 @@ ci:
 
 -include flow/slice/slice.mk
 include flow/metal_eco.mk
+include drill/drill.mk
 include scripts/checks.mk
 
 # Hand-off views for chip integration, from the final layouts above

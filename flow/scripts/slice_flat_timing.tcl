@@ -151,6 +151,31 @@ foreach line $arrival_lines {
 }
 say $report ""
 
+# The worst setup and hold path to each pin that FLAT_PINS names (glob
+# patterns of leaf pins), at each corner: the paths that an ECO changed
+if {[info exists ::env(FLAT_PINS)] && $::env(FLAT_PINS) ne ""} {
+    say $report "Worst paths to the named pins (slack in ps)"
+    foreach pattern [regexp -all -inline {\S+} $::env(FLAT_PINS)] {
+        set pins [get_pins -quiet $pattern]
+        if {![llength $pins]} {
+            error "flat timing: no pin matches $pattern"
+        }
+        foreach pin $pins {
+            foreach corner $corners {
+                foreach {check kind} {max setup min hold} {
+                    set path [lindex [find_timing_paths -scene $corner -path_delay $check -to $pin] 0]
+                    if {$path eq ""} {
+                        error "flat timing: no $kind path to [get_full_name $pin] at $corner"
+                    }
+                    say $report [format "  %-48s %-5s %-6s %8.1f  from %s" [get_full_name $pin] $corner $kind \
+                        [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+                }
+            }
+        }
+    }
+    say $report ""
+}
+
 # Worst paths
 foreach corner $corners {
     report_checks -scene $corner -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 > $::env(FLAT_REPORT).$corner.max

@@ -151,6 +151,7 @@ flat-slice:
 			u_fading $(call flat_results,fading)/6_final.spef" \
 		FLAT_LIBS_slow="$(call flat_cell_libs,SS)" FLAT_LIBS_fast="$(call flat_cell_libs,FF)" \
 		FLAT_REPORT=$(FLAT_DIR)/$$mode.rpt $(if $(FLAT_ENDPOINTS),FLAT_ENDPOINTS=$(FLAT_DIR)/$$mode.endpoints FLAT_ENDPOINT_SLACK=$(FLAT_ENDPOINTS)) \
+		FLAT_PINS="$(FLAT_PINS)" \
 		sta -no_splash -threads $(SLICE_THREADS) -exit flow/scripts/slice_flat_timing.tcl \
 			> $(FLAT_DIR)/$$mode.log 2>&1 || { tail -3 $(FLAT_DIR)/$$mode.log; exit 1; }; \
 		cat $(FLAT_DIR)/$$mode.rpt; \

@@ -69,6 +69,19 @@ check-reset-x:
 		status=$$?; grep -E "^edge|^FIGURE|^RESET X" $(CHECKS)/reset/reset.log; \
 		grep -q "^RESET X PASS" $(CHECKS)/reset/reset.log && [ $$status -eq 0 ]
 
+# The slice's five mutant survivors planted by hand into copies of the RTL,
+# each run through the bench's twelve runs with the RTL's assertions on
+# (scripts/planted_survivors.py), in place of the mutant check's proofs
+PLANTED := $(CHECKS)/planted
+planted_run = python3 scripts/planted_survivors.py $(DESIGNS)/slice.json --extra $(MACRO_MODELS) \
+	--simulate '$(call four_state_sim,{files},{top})' --work $(1)
+
+.PHONY: check-planted-survivors
+check-planted-survivors:
+	$(need_simulator)
+	rm -rf $(PLANTED) && mkdir -p $(PLANTED)
+	$(call planted_run,$(PLANTED))
+
 # Idle against workload power of the standard cells at TT, in the test plan's
 # windows. POWER_PERIOD_NS runs the bench at another clock period, with the
 # windows scaled to the same cycles (check-power-1100: the 1.1 GHz grade).
@@ -135,7 +148,7 @@ check-hold-share:
 
 # Every check, each to its own log, and a summary
 OWN_CHECKS := check-scan-engine check-scan-fading check-scan-slice check-reset-x check-power check-power-1100 check-slvt check-floorplans \
-	check-flat check-taps check-hold-share check-bumps check-spares
+	check-flat check-taps check-hold-share check-bumps check-spares check-planted-survivors
 SUMMARY := $(CHECKS)/summary.txt
 run_step = { $(2) > $(CHECKS)/logs/$(1).log 2>&1 && echo "pass  $(1)" || echo "FAIL  $(1)   ($(CHECKS)/logs/$(1).log)"; } | tee -a $(SUMMARY)
 
@@ -175,6 +188,7 @@ checks-faults: $(addprefix checks-layout-,$(CHECK_LEVELS))
 	sed -e '0,/\["M9", /s//["M9", 1/' signoff/slice_bumps.toml > $(CHECKS)/faults/slice_bumps.toml
 	@$(call expect_failure,bumps_moved,python3 scripts/bump_sources.py build/slice/final.def --check $(CHECKS)/faults/slice_bumps.toml,is not the table)
 	@$(call expect_failure,taps_slow_bar,$(checks_make) taps-slice TAP_STAGE=6_final TAP_FAULT=htree_east,spread)
+	@$(call expect_failure,planted_survivor_missed,$(call planted_run,$(CHECKS)/faults/planted) --no-misses,is not caught)
 	@$(call expect_failure,spare_output_used,$(call spare_map,engine) --fault output,a spare output is connected)
 	@$(call expect_failure,scan_flop_off_chain,python3 scripts/check_floorplan.py engine $(CHECKS)/engine/layout.def --fault off_chain,scan flops on no chain)
 

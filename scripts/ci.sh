@@ -38,6 +38,9 @@ run_function() {
 }
 step function run_function
 
+# The slice's mutant survivors planted by hand, with the RTL's assertions
+step planted_survivors make check-planted-survivors
+
 # Model self-test and the coefficient flatness check
 step model_test python3 model/test_model.py
 step coefficients python3 model/coefficients.py --output build/ci/coefficient_flatness.rst
@@ -74,7 +77,8 @@ step early_slice early slice signoff run signoff/slice.toml --early build/synth/
 validate_all() {
     local config
     for config in signoff/engine.toml signoff/fading.toml signoff/slice.toml \
-        signoff/engine_1100.toml signoff/fading_1100.toml signoff/slice_1100.toml; do
+        signoff/engine_1100.toml signoff/fading_1100.toml signoff/slice_1100.toml \
+        signoff/scratch/slice_patience.toml drill/slice_metal_eco.toml drill/slice_metal_eco_1100.toml; do
         signoff validate "$config" || return 1
     done
 }

@@ -167,12 +167,17 @@ trial-fading-strip: check-fading-strip
 # the layouts to them and to the clusters' rules (scripts/spare_map.py).
 SPARE_LEVELS := engine fading slice
 SPARE_MAPS := doc/spares
-SPARE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+SPARE_KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef) \
-	$(foreach design,tap_engine fading_generator,build/slice/views/$(design).lef)
+	$(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+SPARE_LEFS := $(SPARE_KIT_LEFS) $(foreach design,tap_engine fading_generator,build/slice/views/$(design).lef)
 spare_map = python3 scripts/spare_map.py $(1) $(call results,$(1))/6_final.def --lef $(SPARE_LEFS)
-.PHONY: spare-maps check-spares
+.PHONY: spare-maps check-spares $(addprefix spares-placed-,$(LEVELS))
+# A partition's clusters on its placed layout (CI), without a map to match
+$(addprefix spares-placed-,$(LEVELS)): spares-placed-%:
+	$(call views,$*,$(CHECK_STAGE))
+	python3 scripts/spare_map.py $* $(call results,$*)/$(CHECK_STAGE).def --lef $(SPARE_KIT_LEFS) | tail -1
+
 spare-maps:
 	mkdir -p $(SPARE_MAPS)
 	$(foreach level,$(SPARE_LEVELS),$(call spare_map,$(level)) --output $(SPARE_MAPS)/$(level).txt &&) true

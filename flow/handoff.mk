@@ -98,7 +98,13 @@ $(HANDOFF_WORK)/%/scan.stamp: $$(call results,$$*)/6_final.odb $(HANDOFF_WORK)/%
 	grep "^Scan chains" $(HANDOFF_WORK)/scan_$*.log
 	touch $@
 
-handoff_stamps = $(foreach level,$(HANDOFF_LEVELS),$(foreach part,layout views sdc boundary scan,$(HANDOFF_WORK)/$(level)/$(part).stamp))
+# Spare map of each level, from its final layout: the clusters' places and
+# cells, which a metal-only ECO at chip level draws on
+$(HANDOFF_WORK)/%/spares.stamp: $$(call results,$$*)/6_final.def $(HANDOFF_WORK)/%/layout.stamp
+	$(call spare_map,$*) --output $(HANDOFF)/$*/$(handoff_design.$*).spare_map.txt | tail -1
+	touch $@
+
+handoff_stamps = $(foreach level,$(HANDOFF_LEVELS),$(foreach part,layout views sdc boundary scan spares,$(HANDOFF_WORK)/$(level)/$(part).stamp))
 
 # The layouts are brought up to date first, so that a clean checkout
 # builds everything

@@ -54,9 +54,11 @@ step engine_flow make ci-flow
 step place_engine make place-engine
 step engine_floorplan make check-engine CHECK_STAGE=3_place
 step engine_floorplan_faults make check-faults-engine CHECK_STAGE=3_place
+step engine_spares make spares-placed-engine CHECK_STAGE=3_place
 step place_fading make place-fading
 step fading_floorplan make check-fading CHECK_STAGE=3_place
 step fading_floorplan_faults make check-faults-fading CHECK_STAGE=3_place
+step fading_spares make spares-placed-fading CHECK_STAGE=3_place
 step fading_strip_floorplan make check-fading-strip
 
 early() {

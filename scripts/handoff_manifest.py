@@ -53,6 +53,8 @@ def describe(level, name):
         return view, "-", f"make handoff, {stamp(work / 'boundary.stamp')}"
     if rest == "scan_chains.txt":
         return "scan chains", "-", f"make handoff, {stamp(work / 'scan.stamp')}"
+    if rest == "spare_map.txt":
+        return "spare map", "-", f"make handoff, {stamp(work / 'spares.stamp')}"
     if rest == "taps.txt":
         return "tap arrivals", "SS, FF", f"make taps-slice TAP_STAGE=6_final, {stamp(pathlib.Path(sys.argv[1]) / level / name)}"
     raise SystemExit(f"manifest: no description for {level}/{name}")

@@ -267,6 +267,9 @@ for {set k 0} {$k < $spare_count} {incr k} {
     puts [format "Spare cluster %s at (%.2f %.2f)%s" $prefix [expr {$x / double($spare_dbu)}] \
         [expr {$y / double($spare_dbu)}] [expr {$group_name eq "" ? "" : " in group $group_name"}]]
 }
+# The spares' supply pins on the rails, as the floorplan's cells are
+global_connect
+
 puts [format "Spare cells: %d clusters of %.3f um2, %d cells, %.2f%% of %.1f um2 of standard cells at global placement (pitch %.1f um)" \
     $spare_count [expr {$spare_cluster_area / $spare_dbu / $spare_dbu}] [llength $spare_names] \
     [expr {100.0 * $spare_count * $spare_cluster_area / $spare_cell_area}] \

@@ -14,9 +14,26 @@ check_setup -verbose > $gaps
 set channel [open $gaps]
 set text [string trim [read $channel]]
 close $channel
-if {$text ne ""} {
+# The spare flops' clock pins are tied, so they are unclocked by design:
+# they are counted and taken out of the report; any other gap is a fault
+set spare_pins 0
+set kept {}
+foreach line [split $text "\n"] {
+    if {[regexp {^\s+spare_[0-9]+_flop_[0-9]+/CLK$} $line]} {
+        incr spare_pins
+    } elseif {![regexp {^Warning: There are [0-9]+ unclocked register/latch pins\.$} $line]} {
+        lappend kept $line
+    }
+}
+set unclocked [regexp -all -inline {There are ([0-9]+) unclocked register/latch pins} $text]
+set unclocked_count [expr {[llength $unclocked] ? [lindex $unclocked 1] : 0}]
+if {$unclocked_count != $spare_pins} {
+    lappend faults "[expr {$unclocked_count - $spare_pins}] unclocked register pins beside the spare flops ($gaps)"
+}
+if {[string trim [join $kept "\n"]] ne ""} {
     lappend faults "constraints have gaps ($gaps)"
 }
+puts "Unclocked spare flops (clock pin tied): $spare_pins"
 
 # Every query of every mode's constraints must match something
 set unmatched {}

@@ -14,6 +14,10 @@ views = "build/slice/views"
 name = "func"
 sdc = ["constraints/slice_func.sdc"]
 
+[[mode]]
+name = "shift"
+sdc = ["constraints/slice_shift.sdc"]
+
 # Partitions, hardened: the levels check and the partitions' power read this
 # grade's runs of the partitions, never the other grade's
 [[macro]]

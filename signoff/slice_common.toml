@@ -1,11 +1,9 @@
 # Slice (top level): the parts that every configuration of the slice
-# shares, whatever its grade or layout: the shift mode, the port budgets
-# beside the specification's, the SRAMs' models, the reset crossings, the
-# scan ports and the outline goal
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/slice_shift.sdc"]
+# shares, whatever its grade or layout: the port budgets beside the
+# specification's, the SRAMs' models, the reset crossings, the scan ports
+# and the outline goal. The modes stand in each configuration, functional
+# mode first, since sign-off's power check runs the workload at the first
+# mode's period.
 
 # Port budgets beside the specification's: the front end and the converter
 # in shift mode as in functional mode, scan ports at 30% of the period

@@ -10,8 +10,10 @@ second review of the plan, rows D1 to D4 from our own reading while
 writing the specification, rows P1 to P3 from a read of release 1.1
 (commit 74a32cc) at limits, errors and mode changes, with short bench runs,
 rows C1 to C5 from the review of release 1.3's compact outline, before
-its layout work started, and rows G1 to G5 from the review of release
-1.4's speed grade (1.1 GHz), before its work started.
+its layout work started, rows G1 to G5 from the review of release
+1.4's speed grade (1.1 GHz), before its work started, and rows E1 to E5
+from the review of release 1.5's spare cells and metal-only ECO, before
+its work started.
 
 .. list-table::
    :header-rows: 1
@@ -384,3 +386,74 @@ its layout work started, and rows G1 to G5 from the review of release
        timing`` run of each grade configuration on release 1.3's layout;
        the period goal fails there once the functional mode reads the
        1.0 GHz mode file (runs record Speed grade).
+   * - E1
+     - Every spare was to be kept from sizing, buffering and removal, the
+       flops too. A kept flop stops the clock tree builder, so every
+       level's run would stop at its clock tree stage.
+     - high
+     - Only the spare gates and tie cells are kept; the spare flops are
+       left free, with their clock pin on the cluster's tie net, so that
+       they are no sink and no repair removes them. The top's clock
+       balance, the tap report, flat timing and the partitions' insertion
+       leave them out and count them.
+     - Each level's clock tree stage ran through with its spares; the spare
+       maps of the final layouts list every spare flop (21 an engine, 17
+       in the fading partition, 9 in the top), and flat timing counts 110
+       spare flops left out of the clock pins (runs record Spare cells and
+       metal-only ECO).
+   * - E2
+     - The drill's patch, taken as the changed registers' fan-in cones
+       from resynthesis, brings in renamed gates of functions that no
+       spare has (AND2, OR2, AO21, NAND3), more than the west pocket's
+       clusters hold, so the stage finds no spare for them.
+     - high
+     - The patch is the difference at the four changed D pins alone,
+       written in spare functions; the stage stops, naming the gate, when
+       no free spare of a needed function is within reach.
+     - The drill's patch report (two gates a pin, the spares used and
+       their distance, 11 to 27 um); the stage stopped on a patch that
+       needs an OR2 (``make drill-stop``). The plan's one INV and one
+       NAND2 a pin needs the reset active low, which no net of the
+       released netlist carries; the patch is one NOR2 with the reset
+       register's active-high output and one INV a pin (runs record Spare
+       cells and metal-only ECO, The drill).
+   * - E3
+     - The drill's sign-off could not pass with the bench not run, and
+       with the bench run the locked cases fail on the new reset value
+       (``gain_ramps`` enables all 16 taps and never writes
+       ``INPUT_SELECT``).
+     - high
+     - The drill carries the whole change on a scratch copy: the RTL
+       patch, the model's new reset value and the cases that the model
+       writes from it, so that every check runs; the lock is its one
+       expected failure. Sign-off lets no pending row hold the lock, so
+       the drill lists it as its expected failure and requires each run
+       to fail on it alone.
+     - The drill's whole sign-off runs of ``slice_metal_eco`` and
+       ``slice_metal_eco_1100``, bench and gate simulation included, on
+       the patched copy, whose model writes two cases anew
+       (``gain_ramps.expect``, ``reset.expect``).
+   * - E4
+     - A cluster every 25 um gives about 0.4% to 0.7% of each level's cell
+       area, under the plan's 0.8% floor; and the kit has no mux cell.
+     - medium
+     - The count comes from area (1.1% of the placed cell area, whole
+       clusters: 21, 17 and 9, at a pitch of 14.2 to 19.4 um); a second
+       AOI22 stands in for the mux.
+     - The spare maps' shares of the final cell area (engine 1.08%, fading
+       1.12%, top 1.12%) and the floorplan check's utilization (runs
+       record Spare cells and metal-only ECO).
+   * - E5
+     - The top's pockets are region groups, and the placer keeps every
+       cell outside a group out of its region, so spares added outside
+       the groups would be pushed into the strip lanes and the channel
+       ends.
+     - medium
+     - Each top cluster joins the group of its pocket (``ingress`` or
+       ``crossbar``) and stands 8 um or more from the partitions and the
+       core's edges, which keeps the channel ends free.
+     - The slice's spare map (four clusters in ``ingress``, five in
+       ``crossbar``) and its first global routes by area: none of the five
+       edges over capacity lies in a pocket; two lie at the west end of
+       the channel above the fading partition, where no spare stands
+       (``make congestion-slice``).

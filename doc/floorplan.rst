@@ -173,6 +173,67 @@ and back north along its east half, so it starts and ends near its ports
 on the north edge. The partitions' chains go straight from their ports to
 the top's pins.
 
+Spare cells
+-----------
+
+Every level carries spare cells, so that a fix after tape-out can be a
+metal-only change (the wiring layers and vias alone). They come in
+clusters of ungated, unscanned RVT cells at the sizes the flow allows:
+
+========  =====================  ============================================
+count     cell                   use
+========  =====================  ============================================
+2         ``INVx1``              inversion; with an AOI22, a mux
+1         ``BUFx2``              a repeater
+2         ``NAND2x1``            and, or with inverted inputs
+2         ``NOR2x1``             or, and with inverted inputs
+2         ``AOI22x1``            and-or, a mux (the kit has no mux cell)
+1         ``OAI22x1``            or-and
+1         ``XOR2x1``             parity, comparison
+1         ``DFFHQNx1``           a register
+1         ``TIELOx1``            holds every spare input low
+========  =====================  ============================================
+
+A cluster takes 1.458 um2 (two rows of 5.4 um). The count comes from
+area: 1.1% of the level's standard-cell area at global placement, in whole
+clusters, which leaves about 1% of the final area and at least 0.8%:
+
+=========  ========  =====  ===========  ===================================
+level      clusters  pitch  share        where
+                     (um)   (final)
+=========  ========  =====  ===========  ===================================
+engine     21        14.5   1.08%        the free rows under the bank band
+fading     17        14.2   1.12%        the free rows round the SRAMs
+top        9         19.4   1.12%        the pockets: 4 in ``ingress``, 5 in
+                                         ``crossbar``
+=========  ========  =====  ===========  ===================================
+
+The clusters stand on a staggered grid, whose pitch is the largest that
+gives the count, over rows that are free of macros and halos: 10 um clear
+of the engine's banks and register file (their 8 um band included), 4 um
+of the fading partition's SRAMs and 8 um of the top's partitions, which
+keeps the top's clusters off the channels' mouths. They keep 5 um from the
+partitions' core edges, where the pins are (8 um in the top, where the
+ports' registers stand), and 4 um either side of the clock pin's column,
+which the tree's trunk takes. In the top each cluster joins the region
+group of its pocket, since the placer keeps any other cell out of a region,
+and the channel ends stay free for repeaters, H-tree buffers, tap gates and
+the gain link.
+
+A stage of its own adds them once the cells have their global places
+(``flow/scripts/spare_cells.tcl``), for detailed placement to legalize.
+Inputs are tied to the cluster's tie net (``spare_NN_low``), outputs are
+left open. The gates and tie cells are kept from sizing, buffering and
+removal; the flops are left free, since a kept flop stops the tree
+builder, and their clock pin is tied, so that they are no sink of the
+tree. Spares count in the utilization, the SLVT share, the cell ceilings
+and the hold-buffer share's denominator, never as hold buffers, and the
+scan checks name the spare flops as unstitched. Each level's spare map
+(``doc/spares/LEVEL.txt``, written by ``make spare-maps`` from the final
+layout and held to it by ``make check-spares``) gives each cluster's place
+and cells and the spares' share of the cell area; ``make handoff`` puts it
+beside the level's views.
+
 Power
 -----
 

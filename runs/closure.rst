@@ -68,7 +68,9 @@ pending row went. The slice's reaches 25 of 30. Its five survivors change
 no output beat: three keep a partition clock gate open, one repeats window
 reads, and one inverts an address bit of a word that no window reads.
 Assertions in the RTL now check the gating and read rules and catch four
-of them when planted by hand (Verification, RTL assertions), but the
+of them when planted by hand (Verification, RTL assertions; release 1.5's
+scripted plant of the five as drawn catches three, runs record Spare cells
+and metal-only ECO), but the
 mutant check strips assertions, and its proofs of no change stay
 undecided. The row stays open. (This record first said that the proofs
 stayed undecided also with four times the usual time. The proof commands
@@ -225,7 +227,9 @@ at each again, for a run that could show it:
 
 By this reading of the RTL none can reach an output, so no bench can catch
 them (no proof of ours stands behind the reading); the RTL's own
-assertions, which the check strips, catch four. The check replaces a
+assertions, which the check strips, catch four (three, when release 1.5's
+script plants the five as drawn: runs record Spare cells and metal-only
+ECO). The check replaces a
 survivor that a proof shows to change no output, but its proofs are cut
 at 20 s of CPU each. A run with ``patience = 16`` (``signoff run`` on a
 scratch configuration that includes ``signoff/slice.toml``, ``--only

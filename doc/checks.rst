@@ -34,6 +34,11 @@ command                  what it does
                          reports in ``build/signoff/CONFIG``), then
                          ``make checks``, and a summary
 ``make check-NAME``      one check, such as ``check-scan-slice``
+``make metal-eco``       the metal-only ECO stage on a level's released
+                         routed database, with its wire check
+``make drill-metal-eco`` the ECO drill on a scratch copy, signed off at
+                         both grades (runs record Spare cells and
+                         metal-only ECO)
 =======================  ==================================================
 
 ``make signoff`` builds the levels with ``SIGNOFF_LAYOUT_TARGETS``, by
@@ -89,7 +94,46 @@ hold buffers       each level's final layout            hold buffers under 8% of
                                                         cell area
 supply bumps       the slice's final DEF and            the committed source points equal the
                    ``signoff/slice_bumps.toml``         ones that the layout's M9 straps give
+spare cells        each level's final DEF and its       every cluster whole: inputs on its tie
+                   committed map in ``doc/spares``      net, outputs open, flops' clocks tied;
+                                                        the spares at least 0.8% of the cell
+                                                        area; the map equal to the layout's
+planted survivors  the slice RTL with each of its five  each caught by a run of the bench with
+                   mutant survivors planted by hand     the RTL's assertions, but the listed
+                                                        misses
 =================  ===================================  ========================================
+
+Spare cells (``check-spares``, ``spare_map.py --check``)
+   Reads each level's final DEF with the kit's, the SRAMs' and the
+   partitions' LEFs and finds the clusters by name (``spare_NN_FUNCTION_K``,
+   ``spare_NN_tie`` and its net ``spare_NN_low``). Each cluster must hold
+   the plan's mix of RVT cells, every input on its own tie net, which
+   reaches nothing outside the cluster, every output open, every flop's
+   clock tied, and the cluster in one region group. The spares' area is
+   taken over the cell area without macros, taps and fill, as in the
+   hold-buffer share. ``make spare-maps`` writes the maps that the check
+   compares with; they are generated files. ``make spares-placed-LEVEL``
+   runs the same rules on a placed partition, without a map (CI).
+
+Planted survivors (``check-planted-survivors``, ``planted_survivors.py``)
+   Stands in for the sign-off mutant check's proofs, which stop at 20 s
+   whatever ``patience`` says (runs record Spare cells and metal-only
+   ECO). Each of the slice's five survivors is planted into a copy of its
+   module's file, as drawn but in every instance of the module, and the
+   bench's twelve runs go through the simulator with the RTL's assertions
+   on; a run that fails, stops on an assertion or ends without BENCH PASS
+   catches it. The runs without a planted survivor must pass first. A
+   survivor on the script's list of misses (two, with their reasons) must
+   stay uncaught, and every other must be caught.
+
+The metal-only ECO has two checks of its own, which ``make metal-eco`` and
+``make drill-metal-eco`` run: ``eco_wires.py`` holds the ECO's DEF to the
+released one (every cell, fill included, pin and supply net as released,
+and every net that the stage does not list as changed with its released
+pins and wires, shape for shape) and lists the masks that changed; and
+``drill/verdict.py`` requires each of the drill's sign-off runs to fail on
+exactly the drill's expected failures (the lock) and on nothing else, with
+every check run.
 
 The bump check (``make check-bumps``, ``bump_sources.py --check``) is one
 of ``make checks`` from release 1.4 on, and so of ``make signoff``;
@@ -196,7 +240,20 @@ tap arrivals      the east end of the H-tree bar      ``engine taps spread ...``
                   slowed down
 supply bumps      the first VDD point of the bump     ``... is not the table that ... gives: run make
                   table moved 100 um east             bump-sources``
+spare cells       the engine's first spare inverter's  ``spare_00_inv_1/Y drives _00001_: a spare
+                  output joined to a net               output is connected``
+scan chains       a stitched flop of the engine left   ``1 scan flops on no chain``
+                  off its chain (the next flop's SI
+                  takes its scan input)
+planted           the five survivors with no listed    ``mutant 5 is not caught: ...``
+survivors         miss
+ECO wires         one unchanged net's wire moved by    ``net _00001_ has other wires, and the stage
+                  a track in the ECO's DEF             lists no change of it``
+ECO wires         a fill cell moved by a site          ``cell FILLER_0_1014 changed``
 ================  ==================================  ==================================================
+
+The two ECO cases run in ``make drill-metal-eco``; the others in ``make
+checks-faults``, and the scan case also in CI's floorplan faults.
 
 While it was written, the scan check also failed on a true mismatch: the
 engine had been placed again after its netlist was written, and 144 flops
@@ -206,10 +263,10 @@ layout copy above now keeps a netlist and its report together.
 Latest results
 --------------
 
-These come from the ``make checks`` of the clean-checkout ``make
-signoff`` of commit 674147b, release 1.3 (runs record Compact outline):
-the final layouts of the compact outline, with the parasitics that the
-flow extracted.
+These come from the ``make checks`` of release 1.5's working build, on
+the final layouts of commit dddc199 (spare cells at every level), with the
+parasitics that the flow extracted; the clean-checkout ``make signoff``
+that the README names repeats them.
 
 ==================  ======================================================  =======
 check               figure                                                  verdict
@@ -218,15 +275,20 @@ scan shift          engine 8 chains, 2,317 flops, longest 290; fading 8     pass
                     chains, 3,231 flops, longest 404; slice 44 chains with
                     13,684 flops
 four-state reset    every signal known from edge 4, none unknown after      pass
-idle power          standard cells 3.16 mW idle and 2.49 mW parked, 55.1    pass
-                    mW workload: 5.7% and 4.5% (SRAMs 4.9 and 63.1 mW,
-                    left out)
-SLVT share          engine 12.9%, fading 3.9%, top 7.9%, slice 11.2%        pass
-utilization         engine 52.5%, fading 55.0%                              pass
+idle power          standard cells 3.41 mW idle and 2.70 mW parked, 56.2    pass
+                    mW workload: 6.1% and 4.8% at 1.0 GHz (6.1% and 4.8%
+                    at 0.909 ns); SRAMs 4.9 and 63.1 mW, left out
+SLVT share          engine 12.2%, fading 3.3%, top 10.6%, slice 10.9%       pass
+utilization         engine 53.3%, fading 55.4%                              pass
 channels            11.922 to 12.000 um, six channels                       pass
-flat timing         func: setup +30.6 ps (SS), hold +8.8 ps (FF); shift:    pass
-                    +392.8 and +8.8 ps; insertion 411.3 ps and skew 68.3
-                    ps at SS, 236.8 and 60.9 ps at FF
-tap arrivals        engine taps within 0.4 ps at SS and 0.2 ps at FF        pass
-hold buffers        engine 1.54%, fading 1.98%, top 0.47% of cell area      pass
+flat timing         func: setup +105.2 ps (SS), hold +6.6 ps (FF);          pass
+                    func_1100: +14.2 and +6.6 ps; shift: +341.9 and +6.6
+                    ps; insertion 416.4 ps and skew 49.3 ps at SS, 233.2
+                    and 41.1 ps at FF
+tap arrivals        engine taps within 0.5 ps at SS and 0.4 ps at FF        pass
+hold buffers        engine 1.41%, fading 1.80%, top 0.56% of cell area      pass
+supply bumps        the committed table is the layout's                     pass
+spare cells         engine 21 clusters (1.08%), fading 17 (1.12%), top 9    pass
+                    (1.12%), each whole
+planted survivors   three of five caught, two listed misses                 pass
 ==================  ======================================================  =======

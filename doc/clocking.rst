@@ -86,12 +86,16 @@ The top's own tree
 
 The tree builder runs with ``-clk_nets clk_top`` alone, so it builds a tree
 only below ``clk_top_head`` and leaves the H-tree as scripted. It built
-50 buffers, 42 of them leaves, below ``clk_top_head``. After
+56 buffers, 45 of them leaves, below ``clk_top_head`` (release 1.4: 50
+and 42). The spare flops' clock pins are tied, so they are no sink of
+any tree, and the balance below, the tap report and flat timing leave
+them out. After
 that, ``slice_cts.tcl`` compares the top's mean register arrival with the
 mean over the five partitions of their registers' arrival, and inserts
 BUFx2 delay cells in front of ``clk_top_head`` until the two meet. Eight
-cells closed a gap of 197.0 ps to 0.3 ps by the placement estimate
-(release 1.3: five cells, 138.5 to 11.2 ps, on the views' middle). Only
+cells closed a gap of 191.7 ps to 5.5 ps by the placement estimate
+(release 1.4: eight cells, 197.0 to 0.3 ps; release 1.3: five cells,
+138.5 to 11.2 ps, on the views' middle). Only
 then are the constraints read again with the tree marked as built, so the
 port budgets count from the tree's mean arrival, and timing and hold are
 repaired.
@@ -102,15 +106,16 @@ partitions' port budgets assume both ends of a link within 20 ps of the
 partition's mean, and the top's channel registers are balanced to that
 mean before any hold buffer is added. The repair after the tree, after
 global routing and after detailed routing (on the routed wires extracted
-as sign-off extracts them) then added 24 hold buffers,
-0.17% of the top's cell area (``make hold-share-slice``; release 1.3: 68,
-0.47%).
+as sign-off extracts them) then added 84 hold buffers,
+0.56% of the top's cell area (``make hold-share-slice``; release 1.4: 24,
+0.17%; release 1.3: 68, 0.47%).
 
-On the routed layout flat timing finds the top's registers 10.7 ps
-ahead of the partitions' mean at SS and 5.9 ps at FF, inside the 20 ps
-that the port budgets assume for a channel register (the tap report
-below, on the same measure, 11.8 and 11.1 ps). Release 1.3's tap report
-gave 34.0 and 28.9 ps, and flat timing of its layout 26.0 and 17.0 ps.
+On release 1.5's routed layout flat timing finds the top's registers
+10.4 ps ahead of the partitions' mean at SS and 8.1 ps at FF, inside the
+20 ps that the port budgets assume for a channel register (the tap report
+below, on the same measure, 11.1 and 11.3 ps; release 1.4: 10.7 and 5.9
+ps flat). Release 1.3's tap report gave 34.0 and 28.9 ps, and flat timing
+of its layout 26.0 and 17.0 ps.
 Flat timing, which has the last word, meets setup and hold on every link
 in all three modes (below).
 
@@ -123,26 +128,27 @@ behind it, and the top's registers, and fails when the four engine taps
 spread over the specification's 15 ps (``TAP_SPREAD_LIMIT``). A
 partition's registers are its tap plus its measured register arrival
 behind the pin, as the balance counts them. This is the report on release
-1.4's final layout, with extracted parasitics (``make check-taps``; ``make
+1.5's final layout, with extracted parasitics (``make check-taps``; ``make
 handoff`` keeps it as ``build/handoff/slice/convolver_slice.taps.txt``)::
 
     partition      SS tap     SS regs    FF tap     FF regs
-    u_engine_0     172.0      365.3      100.1      207.3
-    u_engine_1     171.4      364.7       99.7      206.8
-    u_engine_2     172.0      365.4      100.1      207.3
-    u_engine_3     171.5      364.9       99.7      206.9
-    u_fading       209.5      368.3      110.9      200.6
+    u_engine_0     167.2      361.8       99.0      210.0
+    u_engine_1     166.8      361.3       98.6      209.7
+    u_engine_2     167.3      361.9       99.0      210.1
+    u_engine_3     166.9      361.5       98.7      209.8
+    u_fading       208.8      369.3      111.1      201.8
 
-    SS: engine taps spread 0.6 ps (limit 15); top registers 346.2 to 362.1 ps, mean 353.9 ps, -11.8 ps from the partitions' mean ...
-    FF: engine taps spread 0.4 ps (limit 15); top registers 187.8 to 200.2 ps, mean 194.7 ps, -11.1 ps from the partitions' mean ...
+    SS: engine taps spread 0.5 ps (limit 15); top registers 339.5 to 373.0 ps, mean 352.0 ps, -11.1 ps from the partitions' mean ...
+    FF: engine taps spread 0.4 ps (limit 15); top registers 185.4 to 219.8 ps, mean 197.0 ps, -11.3 ps from the partitions' mean ...
 
-The four engine taps lie within 0.6 ps of each other at SS and 0.4 ps at
-FF, well inside the 15 ps. The fading tap comes 37.8 ps after the engine
-taps' mean at SS and 11.0 ps after it at FF, since the fading partition's
-own tree is shorter than the engine's, and its registers lie 3.2 ps after
-the engines' at SS and 6.5 ps ahead at FF by this measure. The top's own
-registers arrive 11.8 ps (SS) and 11.1 ps (FF) ahead of the partitions'
-mean; flat timing, which sees every register, gives 10.7 and 5.9 ps.
+The four engine taps lie within 0.5 ps of each other at SS and 0.4 ps at
+FF, well inside the 15 ps (release 1.4: 0.6 and 0.4 ps). The fading tap
+comes 41.8 ps after the engine taps' mean at SS and 12.3 ps after it at
+FF, since the fading partition's own tree is shorter than the engine's,
+and its registers lie 7.7 ps after the engines' at SS and 8.1 ps ahead at
+FF by this measure. The top's own registers arrive 11.1 ps (SS) and 11.3
+ps (FF) ahead of the partitions' mean; flat timing, which sees every
+register, gives 10.4 and 8.1 ps.
 ``make clock-excerpt`` prints these figures again from a new hand-off.
 
 ``make taps-fault-slice`` checks the report itself. It turns the east bar
@@ -163,35 +169,35 @@ mode constraints and the SRAMs' 10% derate, and reports slack, insertion
 and skew over the clock pins of all 13,756 registers and SRAMs. It fails
 on negative slack and on a missing file. The kit has one set of
 extraction rules, so one parasitics file per level serves both corners.
-The figures below are from release 1.4's final layouts (``make
-check-flat``), in the specification's two modes and in the 1.1 GHz
-grade's functional mode (``func_1100``, 909 ps).
+The figures below are from release 1.5's final layouts, with spare
+cells at every level (``make check-flat``), in the specification's two
+modes and in the 1.1 GHz grade's functional mode (``func_1100``, 909 ps);
+release 1.4's in brackets.
 
-=========  ======  =========  =========  =========  =========
-mode       corner  setup      hold       insertion  skew
-=========  ======  =========  =========  =========  =========
-func       SS      +111.2     +25.3      416.7      44.1
-func       FF      +293.7     +7.2       227.1      32.4
-func_1100  SS      +20.2      +25.3      416.7      44.1
-func_1100  FF      +202.7     +7.2       227.1      32.4
-shift      SS      +517.0     +25.3      416.7      44.1
-shift      FF      +716.6     +7.2       227.1      32.4
-=========  ======  =========  =========  =========  =========
+=========  ======  ===================  ==================  =========  =========
+mode       corner  setup                hold                insertion  skew
+=========  ======  ===================  ==================  =========  =========
+func       SS      +105.2 (+111.2)      +23.0 (+25.3)       416.4      49.3
+func       FF      +314.1 (+293.7)      +6.6 (+7.2)         233.2      41.1
+func_1100  SS      +14.2 (+20.2)        +23.0 (+25.3)       416.4      49.3
+func_1100  FF      +223.1 (+202.7)      +6.6 (+7.2)         233.2      41.1
+shift      SS      +341.9 (+517.0)      +23.0 (+25.3)       416.4      49.3
+shift      FF      +628.8 (+716.6)      +6.6 (+7.2)         233.2      41.1
+=========  ======  ===================  ==================  =========  =========
 
 Insertion is the latest clock arrival at any of these pins and skew the
-spread of their arrivals, against the targets of 600 ps and 100 ps. The
+spread of their arrivals, against the targets of 600 ps and 100 ps
+(release 1.4: 416.7 and 44.1 ps at SS, 227.1 and 32.4 ps at FF). The
 worst setup path at both grades lies inside the fading partition, in a
-Doppler filter's product (``u_path_q.sample[3]`` to
-``u_path_q.lower_product[22]``); the engines' worst classes, the
-interpolators and the complex gain, follow at +29.9 ps at 909 ps (runs
-record Speed grade). On release 1.3's layout the worst path was the
-engines' (``coefficients[1]`` to ``product[0][24]``, +30.6 ps at
-1.0 GHz). The worst hold path lies inside the engines, between two of the
-complex gain's product registers on their scan link (``product_ii[18]``
-to ``product_ii[21]``, +7.2 ps), and so in every mode. The skew fell from
-68.3 ps (release 1.3) to 44.1 ps at SS with the top's registers now
-within 11 ps of the partitions' mean; insertion, set by the engines' own
-trees, is about 417 ps.
+Doppler filter's product (``u_path_i.upper_product[0]`` to
+``u_path_i.product[31]``), as in release 1.4 (there ``u_path_q``). The
+worst hold path now lies in the top, from an output register to the
+crossbar's accumulator (``u_output_0.tdata[30]`` to
+``u_crossbar.out0_sum_q[13]``, +6.6 ps; release 1.4: inside the engines,
++7.2 ps), and so in every mode. The 110 spare flops are left out of the
+clock pins, and counted. On release 1.3's layout the worst setup path was
+the engines' (``coefficients[1]`` to ``product[0][24]``, +30.6 ps at
+1.0 GHz), and the skew 68.3 ps.
 
 In shift mode ``scan_en`` holds every clock gate open through its test
 enable, and the timer then passes only the falling edge through the gate,
@@ -213,12 +219,12 @@ The chip feeds eight slices from its own tree and balances them at their
 ``clk`` pins, so what it needs of the slice is the insertion behind that
 pin. Every functional port of the slice is held by one of the top's own
 registers, and the port budgets count from those registers' mean arrival. That mean
-is the slice's insertion delay: 331.9 ps at SS and 184.0 ps at FF, a
-range of 147.9 ps over the corners. The top's registers spread around it
-from 319.1 to 342.0 ps at SS and from 169.0 to 197.6 ps at FF, and the
-slice's own Liberty view gives its clock pin a tree path of 302.1 to
-381.7 ps at SS and 162.9 to 229.6 ps at FF (at a 10 ps slew at the
-pin). Flat, the latest of all clock pins, the partitions'
+is the slice's insertion delay: 352.0 ps at SS and 197.0 ps at FF, a
+range of 155.0 ps over the corners (release 1.5's layout). The top's
+registers spread around it from 339.5 to 373.0 ps at SS and from 185.4 to
+219.8 ps at FF, and the slice's own Liberty view gives its clock pin a
+tree path of 320.6 to 386.7 ps at SS and 177.8 to 224.5 ps at FF (at a
+10 ps slew at the pin). Flat, the latest of all clock pins, the partitions'
 registers and SRAMs included, is the insertion in the table above. The
 figures come from the same hand-off as the tap report
 (``make clock-excerpt``), and the chip integration document gives them

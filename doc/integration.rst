@@ -23,8 +23,8 @@ Views
 ``build/handoff``, one folder a level (``slice``, ``engine``,
 ``fading``), with a ``MANIFEST`` that lists each file with its level,
 corner or mode, checksum, and the commit and run that made it. The
-slice's views are those of release 1.4: release 1.3's compact outline
-and RTL, built for 909 ps and signed off at both grades. The chip needs the slice's own
+slice's views are those of release 1.5: release 1.3's compact outline
+and RTL, built for 909 ps with spare cells at every level. The chip needs the slice's own
 views. The partitions' views are there for a chip team that
 wants to time the slice flat.
 
@@ -43,6 +43,8 @@ file (``build/handoff/slice/``)             content
 ``convolver_slice.supply.txt``              the supply straps of each rail and layer
 ``convolver_slice.scan_chains.txt``         the 44 chains, traced through the layout
 ``convolver_slice.taps.txt``                clock arrival at the partitions' taps
+``convolver_slice.spare_map.txt``           the top's spare clusters (each partition's stands
+                                            in its own folder)
 ==========================================  ===================================================
 
 Each Liberty view was written with one corner loaded and from
@@ -102,15 +104,15 @@ at SS on the mean (the partitions' mean, Clock tree document).
 corner  mean arrival (ps)   the top's          Liberty clock tree path,
                             registers (ps)     at a 10 ps slew (ps)
 ======  ==================  =================  ==========================
-SS      353.9               346.2 to 362.1     328.8 to 387.2
-FF      194.7               187.8 to 200.2     181.5 to 221.3
+SS      352.0               339.5 to 373.0     320.6 to 386.7
+FF      197.0               185.4 to 219.8     177.8 to 224.5
 ======  ==================  =================  ==========================
 
-Over the corners the insertion runs from 194.7 ps (FF) to 353.9 ps (SS),
-the same at both grades.
+Over the corners the insertion runs from 197.0 ps (FF) to 352.0 ps (SS),
+the same at both grades (release 1.4: 194.7 to 353.9 ps).
 All eight slices are the same layout, so they see the same insertion at
 each corner. The chip's tree balances them by delivering the same arrival
-to every slice's ``clk`` pin. Figures are from release 1.4's final
+to every slice's ``clk`` pin. Figures are from release 1.5's final
 layouts and their hand-off (``make clock-excerpt``).
 
 Port budgets
@@ -187,6 +189,28 @@ shift), so its own change is timed in neither mode. The layout gave its
 buffer tree ten functional cycles, and the chip must let each change of
 ``scan_en`` settle for one whole shift period (10 ns) before the clock
 edge that must see it.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Every level carries spare clusters (Floorplan document, Spare cells): 21
+in each engine, 17 in the fading partition and 9 in the top's pockets,
+each of two INV, a BUF, two NAND2, two NOR2, two AOI22, an OAI22, an
+XOR2 and a flip-flop, inputs tied low, outputs open, about 1% of each
+level's cell area. ``make handoff`` writes each level's spare map
+(``LEVEL/DESIGN.spare_map.txt``: each cluster's place and cells). The
+spare flops are not on any scan chain and their clock pin is tied; no
+view times them.
+
+A fix after tape-out that these functions can make is a metal-only
+change: ``make metal-eco METAL_ECO_PATCH=FILE`` wires a patch of spare
+gates into a level's released routed database and routes the changed
+nets alone, with every cell, fill cell and other wire as released, and
+lists the metal and via layers (masks) that changed. The drill of release
+1.5 changed four register pins of the top this way and changed M1 to M6
+and V1 to V5 (runs record Spare cells and metal-only ECO). A change inside
+a partition changes that partition's GDS and the slice's merged GDS, and
+its views and the slice's sign-off would be made again.
 
 Supply
 ------

@@ -693,6 +693,18 @@ survivors are of the same kinds (a gate term and a gate's test enable,
 the sine table's enable, a bank's write enable pin and a constant of
 ``b < rotate``).
 
+From release 1.5 the hand check of the slice's five is a script, ``make
+check-planted-survivors`` (Implementation checks, Planted survivors): it
+plants each into a copy of its module, as drawn but in every instance,
+runs the twelve runs with the RTL's assertions on, and catches the same
+three (``fading_write`` in ``workload``, ``prefetch`` in ``idle_engine``,
+the pending write in ``reset``); ``engine_seen`` and the constant of
+``b < rotate`` stay listed misses. One complete run of the mutant check
+with ``patience = 16`` cut every proof at 20 s of CPU as without it and
+left the five undecided, so the slice's mutant rows are now the check's
+fault ('tool:' rows) with this script standing in (runs record Spare cells
+and metal-only ECO).
+
 The survivors of draws 2 and 3 have not all been analysed one by one.
 Most are of the kinds above: gate terms and test enables that only keep a
 clock running, bank selection logic that is redundant at L = 7 or moves

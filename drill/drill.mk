@@ -22,6 +22,10 @@ DRILL_COPY ?= $(abspath $(CURDIR)/..)/$(notdir $(CURDIR))-metal-eco-drill
 DRILL_CONFIGS := slice_metal_eco slice_metal_eco_1100
 DRILL_PATCH := drill/input_select.eco
 DRILL_THREADS := 6
+# DRILL_RECORD=1 records the drill's figures in the copy's runs/signoff.csv
+# (its first run), whose rows for the drill's configurations then go into
+# the project's file
+DRILL_RECORD ?=
 
 .PHONY: drill-copy drill-synth drill-eco drill-metal-eco drill-stop
 
@@ -108,7 +112,8 @@ drill-metal-eco:
 	$(MAKE) --no-print-directory drill-picture
 	$(MAKE) --no-print-directory drill-paths
 	for config in $(DRILL_CONFIGS); do \
-		(cd $(DRILL_COPY) && signoff run signoff/$$config.toml -j $(DRILL_THREADS) --out build/signoff/$$config) \
+		(cd $(DRILL_COPY) && signoff run signoff/$$config.toml -j $(DRILL_THREADS) $(if $(DRILL_RECORD),--record) \
+			--out build/signoff/$$config) \
 			> $(DRILL)/$$config.log 2>&1; \
 		tail -1 $(DRILL)/$$config.log; \
 	done

@@ -101,14 +101,15 @@ drill-stop: final-slice
 		echo "the stage took a patch that needs an OR2"; exit 1; fi
 	grep "which no spare cell gives" $(DRILL)/no_spare.log
 
-# The whole drill: the copy, its synthesis, the ECO, the stop, and the
-# copy's sign-off at both grades, one after the other
+# The whole drill: the copy, its synthesis, the stop, the ECO (each run of
+# the stage replaces the flow's metal_eco results, so the ECO comes last),
+# and the copy's sign-off at both grades, one after the other
 drill-metal-eco:
 	mkdir -p $(DRILL)
 	$(MAKE) --no-print-directory drill-copy
 	$(MAKE) --no-print-directory drill-synth
-	$(MAKE) --no-print-directory drill-eco
 	$(MAKE) --no-print-directory drill-stop
+	$(MAKE) --no-print-directory drill-eco
 	$(MAKE) --no-print-directory drill-picture
 	$(MAKE) --no-print-directory drill-paths
 	for config in $(DRILL_CONFIGS); do \

@@ -8,7 +8,7 @@
 #
 # The stage reads the level's final layout as released (6_final) and
 # writes its own variant of the flow's results (metal_eco), so that the
-# released layout stays as it is. METAL_ECO_OUT holds the final DEF, GDS,
+# released layout stays as it is; each run replaces that variant. METAL_ECO_OUT holds the final DEF, GDS,
 # netlist and parasitics, the released DEF it started from, the stage's
 # report and the wire check's.
 

@@ -61,7 +61,7 @@ foreach row $spare_rows {
 }
 set spare_row_height [[[lindex [$spare_block getRows] 0] getSite] getHeight]
 set spare_site_width [[[lindex [$spare_block getRows] 0] getSite] getWidth]
-# A free site between cells and a row's height of room round the cluster
+# Room for a free site between neighbours and two more at each end
 set spare_cluster_width [expr {$spare_cluster_width + 12 * $spare_site_width}]
 
 # Standard-cell area now

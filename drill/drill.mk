@@ -19,12 +19,17 @@
 
 DRILL := build/drill
 DRILL_COPY ?= $(abspath $(CURDIR)/..)/$(notdir $(CURDIR))-metal-eco-drill
-DRILL_CONFIGS := slice_metal_eco slice_metal_eco_1100
+# The partitions' own runs read the slice's RTL through their bench, which
+# the drill changes, so the copy signs them off again before each grade's
+# slice, whose levels check reads them
+DRILL_SLICE_CONFIGS := slice_metal_eco slice_metal_eco_1100
+DRILL_CONFIGS := engine fading slice_metal_eco engine_1100 fading_1100 slice_metal_eco_1100
 DRILL_PATCH := drill/input_select.eco
-DRILL_THREADS := 6
-# DRILL_RECORD=1 records the drill's figures in the copy's runs/signoff.csv
-# (its first run), whose rows for the drill's configurations then go into
-# the project's file
+DRILL_THREADS := 12
+# DRILL_RECORD=1 records the drill's slice figures in the copy's
+# runs/signoff.csv (its first run), whose rows for the drill's
+# configurations then go into the project's file; the partitions' runs are
+# held to the release's rows
 DRILL_RECORD ?=
 
 .PHONY: drill-copy drill-synth drill-eco drill-metal-eco drill-stop
@@ -36,7 +41,7 @@ drill-copy:
 	git ls-files -z | xargs -0 cp --parents -t $(DRILL_COPY)
 	patch -p1 -s -d $(DRILL_COPY) < drill/input_select_rtl.patch
 	cd $(DRILL_COPY) && python3 tests/gen_cases.py > /dev/null
-	cp $(addprefix drill/,$(addsuffix .toml,$(DRILL_CONFIGS))) $(DRILL_COPY)/signoff/
+	cp $(addprefix drill/,$(addsuffix .toml,$(DRILL_SLICE_CONFIGS))) $(DRILL_COPY)/signoff/
 	cp drill/pending $(DRILL_COPY)/signoff/pending
 	diff -rq tests/cases $(DRILL_COPY)/tests/cases | sed 's|$(DRILL_COPY)/||' > $(DRILL)/cases_changed.txt || true
 	@echo "cases that the patched model writes anew: $$(wc -l < $(DRILL)/cases_changed.txt)"
@@ -51,7 +56,7 @@ drill-synth: $(SLICE_VIEW_STAMPS)
 	$(call synth_run,convolver_slice,slice,$(DRILL_COPY)/build/synth/slice,$(addprefix $(DRILL_COPY)/,$(call level_files,slice)),constraints/slice.sdc)
 
 # The ECO stage with the drill's patch on the release's routed slice, and
-# the files that the copy's sign-off reads
+# the layouts and views that the copy's sign-off reads
 drill-eco: final-slice
 	$(MAKE) --no-print-directory metal-eco METAL_ECO_LEVEL=slice METAL_ECO_PATCH=$(DRILL_PATCH) METAL_ECO_OUT=$(DRILL)/eco
 	for fault in unchanged_wire moved_cell; do \
@@ -63,13 +68,9 @@ drill-eco: final-slice
 	cp $(DRILL)/eco/final.def $(DRILL)/eco/final.gds $(DRILL)/eco/released.def $(DRILL_COPY)/build/metal_eco/slice/
 	cp $(SLICE_VIEWS)/*.lef $(SLICE_VIEWS)/*.lib $(DRILL_COPY)/build/slice/views/
 	for level in engine fading; do \
-		mkdir -p $(DRILL_COPY)/$(call results,$$level); \
-		cp build/$$level/results/asap7/$$level/base/6_final.gds $(DRILL_COPY)/build/$$level/results/asap7/$$level/base/; \
-	done
-	for config in engine engine_1100 fading fading_1100; do \
-		test -f build/signoff/$$config/report.json || { echo "no sign-off run of $$config: run make signoff first"; exit 1; }; \
-		mkdir -p $(DRILL_COPY)/build/signoff/$$config; \
-		cp build/signoff/$$config/report.json $(DRILL_COPY)/build/signoff/$$config/; \
+		mkdir -p $(DRILL_COPY)/$(call results,$$level) $(DRILL_COPY)/build/synth/$$level; \
+		cp $(call results,$$level)/6_final.gds $(call results,$$level)/6_final.def $(DRILL_COPY)/$(call results,$$level)/; \
+		cp build/synth/$$level/$$level.v $(DRILL_COPY)/build/synth/$$level/; \
 	done
 
 # Flat timing at both grades of the released slice and of the ECO's, with
@@ -113,7 +114,8 @@ drill-metal-eco:
 	$(MAKE) --no-print-directory drill-picture
 	$(MAKE) --no-print-directory drill-paths
 	for config in $(DRILL_CONFIGS); do \
-		(cd $(DRILL_COPY) && signoff run signoff/$$config.toml -j $(DRILL_THREADS) $(if $(DRILL_RECORD),--record) \
+		record=; case $$config in slice_metal_eco*) record=$(if $(DRILL_RECORD),--record);; esac; \
+		(cd $(DRILL_COPY) && signoff run signoff/$$config.toml -j $(DRILL_THREADS) $$record \
 			--out build/signoff/$$config) \
 			> $(DRILL)/$$config.log 2>&1; \
 		tail -1 $(DRILL)/$$config.log; \

@@ -200,7 +200,7 @@ checks-faults: $(addprefix checks-layout-,$(CHECK_LEVELS))
 # partitions.
 SIGNOFF_LAYOUT_TARGETS ?= finish-engine finish-fading views-slice final-slice
 SIGNOFF_CONFIGS := engine engine_1100 fading fading_1100 slice slice_1100
-SIGNOFF_THREADS := 6
+SIGNOFF_THREADS := 12
 
 # A level's whole run; only SIGNOFF PASS passes the step
 .PHONY: $(addprefix signoff-,$(SIGNOFF_CONFIGS))

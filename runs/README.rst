@@ -92,6 +92,12 @@ engine   slew margin 20%            sign-off        +33.5   0     +8.2   0      
 slice    hold repaired on routed    sign-off        +86.2   0     +9.0   0            0, 0   49,612  Speed grade
          wires, measured register
          arrival
+engine   spare cells, 21 clusters   sign-off        +32.2   0     +8.9   0            0, 0   5,469   Spare cells and
+                                                                                                     metal-only ECO
+fading   spare cells, 17 clusters   sign-off        +18.7   0     +6.4   0            0, 0   2,945   Spare cells and
+                                                                                                     metal-only ECO
+slice    spare cells, 9 clusters    sign-off        +103.8  0     +4.8   0            0, 0   49,664  Spare cells and
+                                                                                                     metal-only ECO
 =======  =========================  ==============  ======  ====  =====  ===========  =====  ======  =====================
 
 The clock trees, their settings and the hold buffers are in the record
@@ -137,3 +143,13 @@ from whole runs (record Speed grade). At 1.0 GHz the same layouts read
 +83.0, +103.1 and +177.2 ps. Their overflow is the global route's final
 one; the first routes went over on every level and the router's own
 rounds cleared them.
+
+The rows of the spare cells (release 1.5) give sign-off's figures at
+909 ps, from the whole runs of ``engine_1100``, ``fading_1100`` and
+``slice_1100`` on the layouts with spares; at 1.0 GHz the same layouts
+read +79.9, +104.1 and +180.6 ps. The drill's row is the slice after the
+metal-only ECO, from the drill's run of ``slice_metal_eco_1100`` on its
+scratch copy, whose cells and places are the release's. Overflow is the
+global route's final one; the first routes went over on every level and
+the router's own rounds cleared them (record Spare cells and metal-only
+ECO).

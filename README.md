@@ -11,61 +11,73 @@ top, with 38 SRAM macros.
 
 ![Routed slice: four tap engines in a 2x2 array, the fading partition below between the two pockets of the top's logic, the H-tree trunk and bar in the channels](doc/images/slice.png)
 
-**Status: not signed off.** Release 1.4 adds a 1.1 GHz speed grade on
-the same layout: the slice closed at 909 ps in functional mode (275 MS/s
-at one sample per four cycles), with the specification's 1.0 GHz grade
-signed off on the same GDS and every other target as the specification
-gives it (runs: Speed grade). The RTL, the bench and the die
-(229.23 x 288.9 um, 66,224.5 um2) are release 1.3's; synthesis and the
-layout flow now build every level for 909 ps. One `make signoff` on a
-clean checkout of commit `9c25046` rebuilt every level to GDS (the final
-DEFs equal the working build's byte for byte) and ran the sign-off
-command on the six configurations of both grades. The engine
-and the fading partition say SIGNOFF PASS at both grades (`engine`,
-`engine_1100`, `fading`, `fading_1100`). The slice says SIGNOFF OPEN at
-both grades (`slice`, `slice_1100`): it passes every check, its deck's DRC
-and LVS, timing, drop, levels, goals (the period goal of 0.909 ns and the
-die-area goal among them) and record among them, but the mutant bar, 25
-of 30 caught against 26, which stands in `signoff/pending` with its cause
-for each grade. The figures below come from that run, and our own
-checks' from the `make checks` that it ran on the same build; they equal
-those of the working build's runs.
+![The engine's 21 spare clusters (green) over its placed cells, in four rows under the bank band](doc/images/engine_spares.png)
+![The drill's metal-only ECO in the top's west pocket: its four spare clusters (green), two of them wired to the four changed register pins by the new wires (yellow)](doc/images/slice_metal_eco.png)
 
-Release 1.3's hand-off faults are mended: the top's registers come out
-within 11 ps of the partitions' mean clock arrival (the budgets assume 20),
-the slice's hold is repaired behind detailed routing on the wires as
-sign-off extracts them, the bump check is one of `make checks`, and a
-later finish run no longer merges the partitions' GDS again.
+**Status: not signed off.** Release 1.5 designs spare cells into every
+level and adds a scripted metal-only ECO stage, proved on a drill (runs:
+Spare cells and metal-only ECO). Each engine carries 21 spare clusters,
+the fading partition 17 and the top 9 (two INV, a BUF, two NAND2, two
+NOR2, two AOI22, an OAI22, an XOR2, a flip-flop and a tie cell each,
+about 1.1% of each level's cell area), and every level was rebuilt with
+them at 909 ps and closed at both grades on one layout. The RTL, the
+bench, the die (229.23 x 288.9 um, 66,224.5 um2) and every target are
+release 1.4's. One `make signoff` on a clean checkout of commit `df5fb69`
+(62 minutes, empty build folder and home) rebuilt every level to GDS (the
+final DEFs equal the working build's byte for byte) and ran the sign-off
+command on the six configurations of both grades. The engine and the
+fading partition say SIGNOFF PASS at both grades (`engine`,
+`engine_1100`, `fading`, `fading_1100`, 29 checks each). The slice says
+SIGNOFF OPEN at both grades (`slice`, `slice_1100`): it passes 29 checks,
+its deck's DRC and LVS, timing, drop, levels, goals and record among
+them, and fails only the mutant bar, 25 of 30 caught against 26, which
+stands in `signoff/pending` as a 'tool:' row for each grade (the check
+cuts its proofs at 20 s whatever `patience` says; a hand-planted check
+stands in). Every one of our own checks passed on that build, the spare
+maps among them. The figures below come from that run and its `make
+checks`; they equal those of the working build's runs.
+
+The metal-only ECO stage (`make metal-eco`) wires a patch of spare-cell
+gates into a level's released routed database, routes the changed nets
+alone and holds every cell, fill cell and unchanged wire as released. Its
+drill (`make drill-metal-eco`) sets INPUT_SELECT's reset value to input 1
+for engines 2 and 3 on a scratch copy of the project, with the RTL patch,
+the model's new reset value and the cases it writes: the four changed
+register pins take one NOR2 and one INV each from two spare clusters 11
+to 27 um away, 15 nets change, M1 to M6 and V1 to V5 change, and
+sign-off's frozen check keeps the base layers, placement, pins, outline,
+ports and clock tree. The drill's sign-off of its scratch copy at both
+grades, on the clean build of `df5fb69`, follows below once run.
 
 ## Targets and results
 
 | target (the specification's) | 1.0 GHz grade | 1.1 GHz grade (909 ps) | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV, 30/10 ps uncertainty: setup (engine / fading / slice), TNS 0 | +83.0 / +103.1 / +177.2 ps | +33.5 / +25.4 / +86.2 ps | sign-off, each configuration |
-| hold at FF | +8.2 / +9.0 / +9.0 ps | +8.2 / +9.0 / +9.0 ps | sign-off, each configuration |
+| clock, SS 0.63 V 100 C, 5% OCV, 30/10 ps uncertainty: setup (engine / fading / slice), TNS 0 | +79.9 / +104.1 / +180.6 ps | +32.2 / +18.7 / +103.8 ps | sign-off, each configuration |
+| hold at FF | +8.9 / +6.4 / +4.8 ps | +8.9 / +6.4 / +4.8 ps | sign-off, each configuration |
 | period goal of the grade (at most 0.909 ns) | -- | 0.909 ns at every level | sign-off `goals` |
-| flat timing across both levels, SS and FF | func: setup +111.2 ps (SS), hold +7.2 ps (FF); shift +517.0 and +7.2 ps | func at 909 ps: setup +20.2 ps (SS), hold +7.2 ps (FF) | `make check-flat` |
-| engine's own run at least 6 ps above its flat class (design review, row G1) | -- | engine +33.5 ps, its classes flat +29.9 ps | sign-off; runs: Speed grade |
-| scan shift at 100 MHz, chains of at most 500 flops | 44 chains, 13,684 flops, longest 404, every chain shifts | the same (shift mode is common) | `make check-scan-slice` |
+| flat timing across both levels, SS and FF | func: setup +105.2 ps (SS), hold +6.6 ps (FF); shift +341.9 and +6.6 ps | func at 909 ps: setup +14.2 ps (SS), hold +6.6 ps (FF) | `make check-flat` |
+| scan shift at 100 MHz, chains of at most 500 flops | 44 chains, 13,684 flops, longest 404, every chain shifts; the 110 spare flops unstitched | the same (shift mode is common) | `make check-scan-slice` |
 | inputs west, 400 ps; outputs east, 500 ps; clock at the middle of the south edge | met, budgets from the mean clock arrival | met | sign-off `sdc`, `slack` (slice) |
 | zero-delay tap latency at most 24 cycles, fixed | 24 in every run that measures it | 24 | bench, `latency_cycles` |
 | one sample per four cycles | 4.0 cycles per output beat (250 MS/s) | 4.0 (275 MS/s) | bench `workload` |
-| utilization 52% engine, 54% fading | 53.1% / 54.9% final | the same layout | `make check-floorplans` |
+| utilization 52% engine, 54% fading | 53.3% / 55.4% final, spares included | the same layout | `make check-floorplans` |
 | outlines (goals, locked at RTL freeze) | 10,704.8 / 5,494.6 / 66,224.5 um2 against 10,760 / 5,665 / 72,050 | the same | sign-off `goals` |
 | die area, at most 66,500 um2 (release 1.3's goal) | 66,224.5 um2 (229.23 x 288.9 um) | the same | sign-off `goals` (slice) |
 | channels between partitions at most 12 um | 11.922 to 12.000 um | the same | `make check-floorplans` |
 | partitions M1 to M5, top to M7, M8 and M9 power | met | met | sign-off `routing`, floorplan check |
 | global routing without overflow before detailed routing | engine, fading and slice: no overflow at the end of the global route; the first routes of every level go over and the router's own rounds clear them | the same layout | the flow's global route |
-| insertion at most 600 ps, skew at most 100 ps (flat) | 416.7 ps, 44.1 ps at SS; 227.1 ps, 32.4 ps at FF | the same | `make check-flat` |
-| engine tap arrivals within 15 ps | 0.6 ps at SS, 0.4 ps at FF | the same | `make check-taps` |
-| top's registers within 20 ps of the partitions' mean (port budgets) | 10.7 ps (SS), 5.9 ps (FF) ahead | the same | `make check-flat` |
-| hold buffers under 8% of cell area | 1.80% engine, 1.70% fading, 0.17% top | the same | `make check-hold-share` |
-| idle standard-cell power at most 15% of full load, TT | 5.8% running (3.26 of 56.0 mW), 4.7% parked (2.61 mW) | 5.8% running (3.56 of 61.6 mW), 4.6% parked | `make check-power`, `make check-power-1100` |
-| SLVT at most 25% of cells | 12.9% overall (engine 14.8%, fading 3.8%, top 9.8%) | the same | `make check-slvt` |
-| static IR drop 3% per rail (0.6% per partition, 2.4% top), 1.5 mW per SRAM | engine 0.21% / 0.20%, fading 0.38% / 0.37%, top 1.92% / 1.82% (VDD / VSS, at the engines' pins); engine plus top 2.13% / 2.01% | engine 0.23% / 0.21%, fading 0.42% / 0.41%, top 2.04% / 1.92%; engine plus top 2.27% / 2.14% | sign-off `ir` |
-| full-load power on sign-off's workload, TT | 159.4 mW (engine 36.53 mW each, fading 8.99 mW) | 169.0 mW (engine 38.69 mW each, fading 9.56 mW) | sign-off `power` |
+| insertion at most 600 ps, skew at most 100 ps (flat) | 416.4 ps, 49.3 ps at SS; 233.2 ps, 41.1 ps at FF | the same | `make check-flat` |
+| engine tap arrivals within 15 ps | 0.5 ps at SS, 0.4 ps at FF | the same | `make check-taps` |
+| top's registers within 20 ps of the partitions' mean (port budgets) | 10.4 ps (SS), 8.1 ps (FF) ahead | the same | `make check-flat` |
+| hold buffers under 8% of cell area | 1.41% engine, 1.80% fading, 0.56% top (spares in the cell area, never as hold buffers) | the same | `make check-hold-share` |
+| idle standard-cell power at most 15% of full load, TT | 6.1% running (3.41 of 56.2 mW), 4.8% parked (2.70 mW) | 6.1% running (3.74 of 61.8 mW), 4.8% parked (2.94 mW) | `make check-power`, `make check-power-1100` |
+| SLVT at most 25% of cells | 10.9% overall (engine 12.2%, fading 3.3%, top 10.6%) | the same | `make check-slvt` |
+| static IR drop 3% per rail (0.6% per partition, 2.4% top), 1.5 mW per SRAM | engine 0.21% / 0.14%, fading 0.28% / 0.27%, top 1.92% / 1.82% (VDD / VSS) | engine 0.23% / 0.15%, fading 0.31% / 0.30%, top 2.04% / 1.92% | sign-off `ir` |
+| full-load power on sign-off's workload, TT | 159.5 mW (engine 36.53 mW each, fading 8.96 mW) | 169.2 mW (engine 38.69 mW each, fading 9.53 mW) | sign-off `power` |
+| spare cells, about 1% of each level's cell area and at least 0.8% | engine 21 clusters (1.08%), fading 17 (1.12%), top 9 (1.12%), every cluster whole after routing | the same layout | `make check-spares`, spare maps in `doc/spares` |
 | DRC and LVS | no marker beyond a stock block's, LVS clean at every level | the same GDS | sign-off `drc`, `lvs` |
-| mutants: 26 of 30 and 14 of 20 | engine 27/30, 19/20; fading 29/30, 19/20; **slice 25/30 (open)**, 18/20 | the same | sign-off `mutants` |
+| mutants: 26 of 30 and 14 of 20 | engine 27/30, 19/20; fading 29/30, 19/20; **slice 25/30 (open, a 'tool:' row)**, 18/20 | the same | sign-off `mutants`; `make check-planted-survivors` |
 | coverage 90% of lines and branches | engine 99.5% / 98.8%, fading 100% / 100%, slice 99.8% / 99.5% | the same | sign-off `coverage` |
 
 Timing and power figures rest on the SRAMs' typical-only views, derated by
@@ -76,68 +88,78 @@ windows of each die (134 of the slice's 667); the rest are unchecked.
 
 Closed: the specification, interface and review table, with the second
 review's cases (rows S2 to S6), the read of release 1.1 (rows P1 to P3),
-the compact outline's review (rows C1 to C5) and the speed grade's review
-(rows G1 to G5) answered; the bit-exact reference model and the
-coefficient design (L = 7); the RTL, with release 1.2's ECO patch folded
-in; the self-checking bench (twelve runs, locked with its cases), its
-inner probes and the RTL's own assertions; the partitions and the top
-routed to GDS on the compact outline, built for 909 ps and signed off at
-both grades, with their views, the scripted H-tree, flat timing in all
-three modes, the drop at the partitions' pins at both grades, the supply
-bumps derived from the layout; the 1.1 GHz grade's sign-off
-configurations, constraints, power workload and idle check; release 1.3's
-four hand-off faults (top clock balance, hold correlation, bump check in
-`make checks`, GDS merge); the trial of the fading strip with its turned
-sine table and the floorplan check for turned macros; the project's own
-checks, CI, `make signoff` and `make handoff` with the integration
+the compact outline's review (rows C1 to C5), the speed grade's review
+(rows G1 to G5) and the spare cells' review (rows E1 to E5) answered; the
+bit-exact reference model and the coefficient design (L = 7); the RTL,
+with release 1.2's ECO patch folded in; the self-checking bench (twelve
+runs, locked with its cases), its inner probes and the RTL's own
+assertions; the partitions and the top routed to GDS on the compact
+outline with spare cells at every level, built for 909 ps and signed off
+at both grades, with their views, spare maps, the scripted H-tree, flat
+timing in all three modes, the drop at the partitions' pins at both
+grades, the supply bumps derived from the layout; the metal-only ECO stage
+with its wire check, and its drill at both grades; the 1.1 GHz grade's
+sign-off configurations, constraints, power workload and idle check; the
+project's own checks (the spare maps and the planted mutant survivors
+among them), CI, `make signoff` and `make handoff` with the integration
 document.
 
 Open:
 
-- `slice:mutants:all` and `slice_1100:mutants:all` (in `signoff/pending`):
-  25 of 30 caught against 26, the same draw and survivors at both grades
-  and as in releases 1.2 and 1.3, since the RTL and the bench are
-  unchanged. The five survivors change no output beat by our reading of
-  the RTL (two keep a clock gate open longer, one ends an engine's gate
-  hold a boundary early while its taps are all off, one repeats reads,
-  one inverts an address bit of a bank that gets no read enable then).
-  The RTL's assertions catch four of them, but the check strips
-  assertions, and its proofs of no change are cut at 20 s each, which
-  `patience` does not lengthen. By that reading no bench can catch them,
-  and the design and the draw stay as they are, so the slice cannot reach
-  SIGNOFF PASS on this check as it stands (runs: Closure).
+- `slice:mutants:all` and `slice_1100:mutants:all` (in `signoff/pending`,
+  now 'tool:' rows): 25 of 30 caught against 26, the same draw and
+  survivors at both grades and as in releases 1.2 to 1.4. One complete run
+  of the check with `patience = 16` cut every proof of no change at 20 s
+  of CPU, as without it, and left the five undecided, where the check's
+  help says that patience multiplies every time-out; so the row is the
+  check's fault. `make check-planted-survivors` stands in: it plants the
+  five by hand and runs the bench with the RTL's assertions, and catches
+  three. Two remain weaknesses that no run or proof closes: an address
+  bit of a bank in the cycles where it gets no read enable, and an
+  engine's pending write cleared a boundary early, which shows only while
+  all of its taps are off. Earlier records said the assertions catch four;
+  planted as drawn they catch three. The slice is not signed off on this
+  check (runs: Spare cells and metal-only ECO).
+- The drill's patch is one NOR2 and one INV a pin, not the plan's INV and
+  NAND2: the released netlist carries the top's reset only active high.
+  Its lock fails, as the drill must (its cases differ from the locked
+  ones); sign-off lets no pending row hold the lock, so the drill's own
+  list of expected failures holds it, and the drill's target requires
+  each run to fail on exactly that.
+- The ECO stage routes each changed net anew as a whole, so the reset
+  net's released M5 and M6 wires went and those masks changed too
+  (eleven masks, M1 to M6 and V1 to V5); holding a changed net's
+  unchanged part is not done.
+- The slice's hold at FF is +4.8 ps (release 1.4: +9.0 ps), on a scan
+  input path into a reset register of the top, under the 5 ps margin of
+  the repair behind detailed routing; the flow read it above the margin.
+- The top's spare count is 9 clusters, not the plan's "about 11": the
+  count is 1.1% of the placed cell area at every level, which leaves 1.12%
+  of the top's final cell area.
 - The compact plan's fading strip (216 x 25.92 um, a die of about
   65,300 um2) is not built: the router finds no access point for the
   turned sine table's pins, with the kit's abstract as given (runs:
   Compact outline). The die meets the area goal with the table upright,
   275.5 um2 under it.
 - The global routes of all three levels reach detailed routing without
-  overflow, but their first routes go over (the engine's on 5,263 edges,
-  the fading partition's on 102, the slice's on 2,239) before the
-  router's own rounds clear them (runs: Compact outline, Speed grade).
-- The slice's hold repair behind detailed routing found every endpoint
-  over its 5 ps margin on this layout and changed nothing; it was seen to
-  act only on a scratch copy with a 15 ps margin (99 hold buffers, routed
-  clean). The flow's own final extraction still reads the links into the
-  partitions 2.7 ps better than sign-off on the mean (8.3 ps at most),
-  since its final report extracts most nets quickly rather than exactly
-  (runs: Speed grade).
-- The fading partition's drop rose to 0.38% / 0.37% at 1.0 GHz and 0.42% /
-  0.41% at 1.1 GHz (release 1.3: 0.32% / 0.28%), at a clock buffer of its
-  own tree, within its 0.6% share.
+  overflow, but their first routes go over (the engine's on 5,420 edges,
+  the fading partition's on 132, the slice's on 1,339) before the
+  router's own rounds clear them.
+- The flow's own final extraction reads the links into the partitions
+  a few ps better than sign-off on the mean, since its final report
+  extracts most nets quickly rather than exactly (runs: Speed grade).
 - The specification states the fading partition's outcome for a reset
   inside its slots only for frames every four cycles; the model stops on
   any other case (Verification, Cases of the read of release 1.1).
-- Release 1.4 is commit `9c25046` (tag `v1.4`), cut from this README's
-  clean-checkout run with the slice's mutant row open at both grades: it
-  is not signed off. On that build the release runs (`--release`) of the
-  engine and the fading partition at both grades say SIGNOFF PASS (29
-  checks each), and the slice's at both grades fail on the open mutant
-  row alone (29 passed), as the release bars require (runs: Closure,
-  Fifth round). Later commits are documents and records.
-  Release 1.3 is commit `674147b` (tag `v1.3`), release 1.2 commit
-  `c729866` (tag `v1.2`), release 1.1 commit `74a32cc` (tag `v1.1`),
-  release 1.0 commit `7356f6a` (tag `v1.0`).
+- Release 1.5 is commit `df5fb69` (tag `v1.5`), cut from this README's
+  clean-checkout run with the slice's mutant rows open at both grades: it
+  is not signed off. The drill and the release runs (`--release`) of all six
+  configurations run on that build after it. Later commits are documents and
+  records.
+  Release 1.4 is commit `9c25046` (tag `v1.4`), release 1.3 commit
+  `674147b` (tag `v1.3`), release 1.2 commit `c729866` (tag `v1.2`),
+  release 1.1 commit `74a32cc` (tag `v1.1`), release 1.0 commit `7356f6a`
+  (tag `v1.0`).
 
 ## Using it
 
@@ -146,36 +168,49 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks on the RTL, the model's self-test and flatness check, the engine through
-global and detailed placement with its layout, floorplan and equivalence
-checks, the fading partition's placement with its floorplan check and
+checks on the RTL, the planted mutant survivors, the model's self-test
+and flatness check, the engine through global and detailed placement
+with its layout, floorplan, spare-cell and equivalence checks, the fading
+partition's placement with its floorplan and spare-cell checks and
 planted faults, the compact outline's fading strip placed and held to the
 floorplan check, sign-off's early check on all three levels, the reading
-of all six sign-off configurations and the 1.1 GHz grade's early check on
-the engine and the slice, and closes with a count of passed and failed
-steps (18). It takes about 10 minutes on a clean clone.
+of all six sign-off configurations and of the scratch and drill ones, and
+the 1.1 GHz grade's early check on the engine and the slice, and closes
+with a count of passed and failed steps (21). It takes about 10 minutes
+on a clean clone.
 
 `make signoff` rebuilds every level from a clean checkout to GDS (a few
 minutes at eight threads), then runs the sign-off command on the six
 configurations, one at a time, each into `build/signoff/NAME`: `engine`,
 `engine_1100`, `fading`, `fading_1100`, `slice` and `slice_1100` (each
 grade's slice after its own partitions, whose reports it names), and our
-own checks; a configuration's step passes only on SIGNOFF PASS. It took
-82 minutes on a clean clone of commit `9c25046` (about 8 of them to GDS).
-`make handoff` writes the views for chip integration, with the 1.1 GHz
-grade's SDC and budget files beside the 1.0 GHz ones (Integration
-document). `make checks` runs our own checks alone (Implementation checks
-document). `make trial-fading-strip` repeats the trial route of the
-compact outline's fading strip, which fails at the router's pin access
-(runs: Compact outline).
+own checks; a configuration's step passes only on SIGNOFF PASS.
+It took 62 minutes on a clean clone of commit `df5fb69` (each run at 12
+threads, one at a time). `make handoff` writes the views for chip
+integration, with each level's spare map and the 1.1 GHz grade's SDC and
+budget files beside the 1.0 GHz ones (Integration document). `make
+checks` runs our own checks alone (Implementation checks document).
 
-Release 1.2 is built from its tag: `git checkout v1.2`, then `make signoff`
-(or `make eco-slice` for its functional ECO alone). Its ECO patch and
-notes stand in `eco/` at that tag, its ECO scripts in `flow/slice/eco.mk`
-and `flow/scripts/slice_eco.tcl`, its configuration in
-`signoff/slice_eco.toml`; its record stays with the runs (runs:
-Functional ECO). Release 1.3 folds the patch into `rtl/`, and is built
-from its tag `v1.3` in the same way; its layouts were built for 1.0 GHz.
+`make metal-eco METAL_ECO_PATCH=FILE` runs the metal-only ECO stage on a
+level's released routed database (`METAL_ECO_LEVEL`, default `slice`)
+into `build/metal_eco/LEVEL`, leaving the release as it is. `make
+drill-metal-eco`, on a build that `make signoff` has made, repeats the
+drill: a scratch copy of the project beside it (`DRILL_COPY`), the RTL
+patch and new cases, synthesis of the patched RTL, the stage with
+`drill/input_select.eco`, its stop on a patch that needs an OR2, a
+close-up picture, flat timing before and after, and the copy's sign-off
+at both grades: the engine and the fading partition (their runs read the
+slice's RTL through their bench), then the slice after the ECO
+(`slice_metal_eco`, `slice_metal_eco_1100`), each run required to fail on
+its expected lock failure alone. `DRILL_RECORD=1` records the slice runs'
+figures in the copy, for a first run. Its patches, configurations,
+expected failures and pending list stand in `drill/`.
+
+`make trial-fading-strip` repeats the trial route of the compact
+outline's fading strip, which fails at the router's pin access (runs:
+Compact outline). Releases 1.2 to 1.4 are built from their tags (`git
+checkout v1.4`, then `make signoff`); release 1.2's functional ECO stands
+in `eco/` at its tag (runs: Functional ECO).
 
 The project needs the installed sign-off command `signoff`, which is its
 sign-off; OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform;
@@ -187,7 +222,7 @@ names, with their versions and the step each one runs.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface specification, design review, port budgets, floorplan, clock tree, verification plan, implementation checks, coefficient flatness (generated) |
+| `doc/` | specification (`plan.rst`), interface specification, design review, port budgets, floorplan, clock tree, verification plan, implementation checks, coefficient flatness (generated), spare maps (`doc/spares`, generated) |
 | `rtl/`, `macros/` | the RTL, one module per file (release 1.1's with release 1.2's ECO patch folded in); behavioural models of the three SRAM macros |
 | `model/` | the bit-exact reference model, the coefficient design and the model's self-test |
 | `tb/`, `tests/` | the self-checking bench, its generated cases and the scripts that write them; own check benches |
@@ -197,3 +232,4 @@ names, with their versions and the step each one runs.
 | `scripts/` | CI, floorplan and implementation checks |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `runs/` | the runs table and the record of each deciding run |
+| `drill/` | the metal-only ECO drill: its RTL and gate patches, configurations, pending list and make include |

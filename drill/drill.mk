@@ -13,9 +13,11 @@
 # the release's routed slice, and gives the copy the layouts, views and
 # partition runs that its sign-off reads. Then the copy is signed off at
 # both grades, with the drill's own pending list (the release's open rows)
-# and its list of expected failures, which holds the lock alone: the copy's
-# cases differ from the locked ones, and sign-off lets no pending row hold
-# the lock. Each run must fail on exactly those checks (drill/verdict.py).
+# and its list of expected failures: the lock, since the copy's cases
+# differ from the locked ones and sign-off lets no pending row hold the
+# lock, and in the slice's runs the levels check, since the copy's
+# partition runs fail on that lock. Each run must fail on exactly those
+# checks (drill/verdict.py).
 
 DRILL := build/drill
 DRILL_COPY ?= $(abspath $(CURDIR)/..)/$(notdir $(CURDIR))-metal-eco-drill
@@ -120,6 +122,11 @@ drill-metal-eco:
 			> $(DRILL)/$$config.log 2>&1; \
 		tail -1 $(DRILL)/$$config.log; \
 	done
+	$(MAKE) --no-print-directory drill-verdict
+
+# Each run of the copy's sign-off against the drill's expected failures
+.PHONY: drill-verdict
+drill-verdict:
 	status=0; for config in $(DRILL_CONFIGS); do \
 		cp $(DRILL_COPY)/build/signoff/$$config/report.json $(DRILL)/$$config.json; \
 		python3 drill/verdict.py $(DRILL)/$$config.json drill/expected_failures || status=1; \

@@ -4,6 +4,7 @@ drill's expected failures (drill/expected_failures), and every other check
 passed, had nothing to judge or is open on the drill's pending list."""
 
 import argparse
+import fnmatch
 import json
 import sys
 
@@ -13,13 +14,17 @@ def main():
     parser.add_argument("report", help="the run's report.json")
     parser.add_argument("expected", help="the drill's expected failures")
     arguments = parser.parse_args()
+    report = json.load(open(arguments.report))
+    checks = report["checks"]
+    # Lines 'CHECK CAUSE', or 'CONFIGURATIONS:CHECK CAUSE' for the runs
+    # whose name matches the pattern
     expected = {}
     for line in open(arguments.expected):
         if line.strip() and not line.startswith("#"):
-            check, _, cause = line.strip().partition(" ")
-            expected[check] = cause.strip()
-    report = json.load(open(arguments.report))
-    checks = report["checks"]
+            key, _, cause = line.strip().partition(" ")
+            pattern, _, check = key.rpartition(":")
+            if not pattern or fnmatch.fnmatch(report["name"], pattern):
+                expected[check] = cause.strip()
     failed = sorted(name for name, check in checks.items() if check["status"] in ("fail", "error"))
     opened = sorted(name for name, check in checks.items() if check["status"] == "open")
     print(f"{report['name']}: {report['verdict']}; failed: {', '.join(failed) or 'none'}; "

@@ -425,14 +425,18 @@ its work started.
      - high
      - The drill carries the whole change on a scratch copy: the RTL
        patch, the model's new reset value and the cases that the model
-       writes from it, so that every check runs; the lock is its one
+       writes from it, so that every check runs; the lock is its
        expected failure. Sign-off lets no pending row hold the lock, so
-       the drill lists it as its expected failure and requires each run
-       to fail on it alone.
-     - The drill's whole sign-off runs of ``slice_metal_eco`` and
-       ``slice_metal_eco_1100``, bench and gate simulation included, on
-       the patched copy, whose model writes two cases anew
-       (``gain_ramps.expect``, ``reset.expect``).
+       the drill lists its expected failures itself and requires each run
+       to fail on exactly those.
+     - The drill's whole sign-off runs on the patched copy, whose model
+       writes two cases anew (``gain_ramps.expect``, ``reset.expect``):
+       the engine and the fading partition, whose bench runs the slice's
+       RTL, then ``slice_metal_eco``, and the same at 1.1 GHz, every
+       check run, bench, gate simulation and equivalence passing. Each
+       partition run fails on the lock alone; each slice run on the lock
+       and on levels, since its partitions' runs say FAIL (runs record
+       Spare cells and metal-only ECO, The drill).
    * - E4
      - A cluster every 25 um gives about 0.4% to 0.7% of each level's cell
        area, under the plan's 0.8% floor; and the kit has no mux cell.

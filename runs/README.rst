@@ -98,6 +98,8 @@ fading   spare cells, 17 clusters   sign-off        +18.7   0     +6.4   0      
                                                                                                      metal-only ECO
 slice    spare cells, 9 clusters    sign-off        +103.8  0     +4.8   0            0, 0   49,664  Spare cells and
                                                                                                      metal-only ECO
+slice    metal-only ECO drill       sign-off        +103.8  0     +4.8   0            0, 0   49,664  Spare cells and
+                                                                                                     metal-only ECO
 =======  =========================  ==============  ======  ====  =====  ===========  =====  ======  =====================
 
 The clock trees, their settings and the hold buffers are in the record

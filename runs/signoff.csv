@@ -93,3 +93,37 @@ slice_1100,setup_slack_ns,0.103786
 slice_1100,synth_cells,4757
 slice_1100,timed_endpoints,6080
 slice_1100,wire_length_um,163134
+slice_metal_eco,bench_cycles,10079
+slice_metal_eco,bench_cycles_per_sample,4
+slice_metal_eco,bench_latency_cycles,24
+slice_metal_eco,cell_area_um2,1167.09
+slice_metal_eco,core_area_um2,65110.1
+slice_metal_eco,die_area_um2,66224.5
+slice_metal_eco,excepted_endpoints,8
+slice_metal_eco,exceptions,3
+slice_metal_eco,hold_slack_ns,0.004809
+slice_metal_eco,latency_spread_cycles,0
+slice_metal_eco,max_delays_ns,1.909
+slice_metal_eco,period_ns,1
+slice_metal_eco,power_mw,159.541
+slice_metal_eco,setup_slack_ns,0.180635
+slice_metal_eco,synth_cells,4697
+slice_metal_eco,timed_endpoints,6080
+slice_metal_eco,wire_length_um,163294
+slice_metal_eco_1100,bench_cycles,10079
+slice_metal_eco_1100,bench_cycles_per_sample,4
+slice_metal_eco_1100,bench_latency_cycles,24
+slice_metal_eco_1100,cell_area_um2,1167.09
+slice_metal_eco_1100,core_area_um2,65110.1
+slice_metal_eco_1100,die_area_um2,66224.5
+slice_metal_eco_1100,excepted_endpoints,8
+slice_metal_eco_1100,exceptions,3
+slice_metal_eco_1100,hold_slack_ns,0.004809
+slice_metal_eco_1100,latency_spread_cycles,0
+slice_metal_eco_1100,max_delays_ns,0.909
+slice_metal_eco_1100,period_ns,0.909
+slice_metal_eco_1100,power_mw,169.184
+slice_metal_eco_1100,setup_slack_ns,0.103786
+slice_metal_eco_1100,synth_cells,4697
+slice_metal_eco_1100,timed_endpoints,6080
+slice_metal_eco_1100,wire_length_um,163294

@@ -334,8 +334,47 @@ its cause, and ``drill/verdict.py`` requires each run to fail on exactly
 that check and on no other, with every check run; ``drill/pending`` holds
 the release's open mutant rows for the drill's slice configurations.
 
-The drill's whole run on the clean build of commit df5fb69 follows this
-section once made.
+The drill's whole run on the clean build of commit df5fb69 (``make
+drill-metal-eco DRILL_RECORD=1``, 55 minutes, after that build's ``make
+signoff``), each run at 12 threads, one at a time:
+
+========================  =======  ======  ===========================  ===========
+configuration (the copy)  verdict  passed  failed                       open
+========================  =======  ======  ===========================  ===========
+``engine``                FAIL     28      lock                         --
+``fading``                FAIL     28      lock                         --
+``slice_metal_eco``       FAIL     27      lock, levels                 mutants
+``engine_1100``           FAIL     28      lock                         --
+``fading_1100``           FAIL     28      lock                         --
+``slice_metal_eco_1100``  FAIL     27      lock, levels                 mutants
+========================  =======  ======  ===========================  ===========
+
+Every check ran in every run. The lock fails on the two cases that the
+patched model writes anew, as it must. The slice's levels check fails
+too: the copy's partition runs say FAIL, on the lock alone, and the check
+needs each to say PASS. The target's verdict step, as committed at
+df5fb69, expected the lock alone and so failed that run on levels; the
+expected failures now name levels for the slice's runs, with that cause
+(commit 7f67191), and ``make drill-verdict`` on the same reports holds each
+partition run to the lock alone and each slice run to the lock and levels:
+as expected, all six. The drill thus fails on two checks, not the plan's
+one; both come from the copy's changed cases, and no pending row may hold
+the lock.
+
+In both slice runs the frozen check keeps the released layout (base
+layers, placement, pins, pin order, outline, ports and clock tree: 0
+changes each; ``nets_rerouted=15``); equivalence proves all 68 outputs
+and all 1,192 registers' next states equal to the changed RTL's netlist,
+and the RTL check proves 1,167 of 1,192 registers against the changed RTL
+(the rest, the crossbar's accumulators, on random runs, as for the
+release); the bench's twelve runs on the new cases and gate simulation
+of both netlists from four starts pass; the deck's DRC and LVS pass;
+timing, electrical, clocks, power and drop equal the release's: setup
++180.6 ps at 1.0 GHz and +103.8 ps at 1.1 GHz, hold +4.8 ps, power 159.5
+and 169.2 mW, the top's drop 1.92% / 1.82% and 2.04% / 1.92%. The mutant
+check draws the release's 30 and catches the same 25. The slice runs'
+figures were recorded in the copy and now stand in ``runs/signoff.csv``
+for later drills.
 
 The slice's mutant row
 ----------------------

@@ -46,8 +46,13 @@ the model's new reset value and the cases it writes: the four changed
 register pins take one NOR2 and one INV each from two spare clusters 11
 to 27 um away, 15 nets change, M1 to M6 and V1 to V5 change, and
 sign-off's frozen check keeps the base layers, placement, pins, outline,
-ports and clock tree. The drill's sign-off of its scratch copy at both
-grades, on the clean build of `df5fb69`, follows below once run.
+ports and clock tree. On the clean build of `df5fb69` the drill signed
+off its copy at both grades: the engine and the fading partition fail on
+the lock alone (28 passed each), the slice after the ECO on the lock and
+on levels, which the partitions' failed lock brings (27 passed, open: the
+mutant row), with frozen, equivalence with the changed RTL's netlist, the
+bench on the new cases, gate simulation, DRC and LVS passing and timing,
+power and drop as released.
 
 ## Targets and results
 
@@ -124,8 +129,12 @@ Open:
   NAND2: the released netlist carries the top's reset only active high.
   Its lock fails, as the drill must (its cases differ from the locked
   ones); sign-off lets no pending row hold the lock, so the drill's own
-  list of expected failures holds it, and the drill's target requires
-  each run to fail on exactly that.
+  list of expected failures holds it. The slice's runs of the drill also
+  fail levels, since the copy's partition runs fail on that lock: the
+  drill fails on two checks, not the plan's one. The drill target's
+  verdict step at `df5fb69` expected the lock alone and failed the clean
+  build's drill on levels; `7f67191` names levels for the slice runs, and
+  `make drill-verdict` on the same reports then passed all six.
 - The ECO stage routes each changed net anew as a whole, so the reset
   net's released M5 and M6 wires went and those masks changed too
   (eleven masks, M1 to M6 and V1 to V5); holding a changed net's
@@ -153,8 +162,8 @@ Open:
   any other case (Verification, Cases of the read of release 1.1).
 - Release 1.5 is commit `df5fb69` (tag `v1.5`), cut from this README's
   clean-checkout run with the slice's mutant rows open at both grades: it
-  is not signed off. The drill and the release runs (`--release`) of all six
-  configurations run on that build after it. Later commits are documents and
+  is not signed off. The drill ran on that build after it, and then the
+  release runs (`--release`) of all six configurations. Later commits are documents and
   records.
   Release 1.4 is commit `9c25046` (tag `v1.4`), release 1.3 commit
   `674147b` (tag `v1.3`), release 1.2 commit `c729866` (tag `v1.2`),

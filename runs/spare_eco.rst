@@ -434,3 +434,26 @@ Earlier records said that the assertions catch four of the five; planted
 as drawn, they catch three. The check fails when a planted survivor is not
 caught (``--no-misses``, in ``make checks-faults``: ``mutant 5 is not
 caught``). The RTL stays as released, so no assertion was added.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit df5fb69 (tag ``v1.5``). On its clean-checkout build,
+after ``make signoff`` and the drill, the release runs (``signoff run
+CONFIG --release``, 12 threads, one at a time, each into
+``build/signoff/release_CONFIG``):
+
+==================  ================================================  =======
+configuration       verdict                                           minutes
+==================  ================================================  =======
+``engine_1100``     SIGNOFF PASS, 29 passed                           5.1
+``engine``          SIGNOFF PASS, 29 passed                           4.6
+``fading_1100``     SIGNOFF PASS, 29 passed                           3.6
+``fading``          SIGNOFF PASS, 29 passed                           3.8
+``slice_1100``      SIGNOFF FAIL, 29 passed, failed: mutants          15.1
+``slice``           SIGNOFF FAIL, 29 passed, failed: mutants          15.1
+==================  ================================================  =======
+
+The release bars allow nothing open, so the slice's 'tool:' mutant rows
+fail it at both grades; every other check of the slice passes. Later
+commits are documents and records.

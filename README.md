@@ -163,7 +163,10 @@ Open:
 - Release 1.5 is commit `df5fb69` (tag `v1.5`), cut from this README's
   clean-checkout run with the slice's mutant rows open at both grades: it
   is not signed off. The drill ran on that build after it, and then the
-  release runs (`--release`) of all six configurations. Later commits are documents and
+  release runs (`--release`) of all six configurations, one at a time:
+  the engine and the fading partition say SIGNOFF PASS at both grades (29
+  checks each), and the slice at both grades fails on its open mutant row
+  alone (29 passed), as the release bars require. Later commits are documents and
   records.
   Release 1.4 is commit `9c25046` (tag `v1.4`), release 1.3 commit
   `674147b` (tag `v1.3`), release 1.2 commit `c729866` (tag `v1.2`),
